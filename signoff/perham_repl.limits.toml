@@ -78,6 +78,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
@@ -97,3 +105,15 @@ min = 99.9
 [[goal]]
 figure = "bench_dec_rate_pct"
 min = 99.9
+
+[[goal]]
+figure = "bench_copy_rate_line_pct"
+min = 99.9
+
+[[goal]]
+figure = "bench_dec_rate_line_pct"
+min = 99.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 29445
