@@ -1,6 +1,7 @@
 # testbench runs under Poppy and Verilator, from the repository root
 # make -f tools/sim.mk sim-poppy sim-verilator [SIM_RUNS="workload lists"] [SIM_SEED=2]
 # make -f tools/sim.mk sim-poppy-random [SIM_SEED=2] runs both_reset from a random state of the design
+# make -f tools/sim.mk sim-two-state-async-set shows the two-state fault on one flop
 
 SIM_BUILD ?= build/tb
 SIM_TOP ?= perham_repl_tb
@@ -14,7 +15,7 @@ SIM_SEED ?= 1
 SIM_PERIOD ?= 1.1198
 SIM_THREADS ?= 8
 
-.PHONY: sim-poppy sim-poppy-random sim-verilator
+.PHONY: sim-poppy sim-poppy-random sim-verilator sim-two-state-async-set
 
 # each run compiles and simulates at once
 sim-poppy:
@@ -64,3 +65,15 @@ sim-verilator:
 	  if [ $$rc -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	exit $$status
+
+# the asynchronous set that two-state mode misses, alone: passes in four states, fails in two
+sim-two-state-async-set:
+	@mkdir -p $(SIM_BUILD)/poppy
+	@poppy sim tests/cases/two_state_async_set.sv --top two_state_async_set_tb > $(SIM_BUILD)/poppy/async_set_four.log 2>&1; \
+	poppy sim tests/cases/two_state_async_set.sv --top two_state_async_set_tb \
+	  --two-state=random:$(SIM_SEED) --two-state-module two_state_async_set_tb > $(SIM_BUILD)/poppy/async_set_two.log 2>&1; \
+	four=$$(grep '^ASYNC SET' $(SIM_BUILD)/poppy/async_set_four.log); \
+	two=$$(grep '^ASYNC SET' $(SIM_BUILD)/poppy/async_set_two.log); \
+	echo "four-state: $${four:-no verdict}"; \
+	echo "two-state:  $${two:-no verdict}"; \
+	case "$$four $$two" in "ASYNC SET PASS"*" ASYNC SET PASS"*) exit 0;; *) exit 1;; esac
