@@ -13,15 +13,18 @@ sta::find_timing 1
 # clock pins of flops and macros, found as the pins whose library port is a register clock
 # (clock gates and tree cells have none)
 set sinks {}
+set sink_kind [dict create]
 foreach lib_cell [get_lib_cells */*] {
     set ports {}
     foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
         if {[get_property $lib_pin is_register_clock]} { lappend ports [get_property $lib_pin name] }
     }
     if {![llength $ports]} continue
+    set kind [expr {[string match fakeram* [get_name $lib_cell]] ? "macros" : "registers"}]
     foreach cell [get_cells -quiet -hierarchical -filter "ref_name == [get_name $lib_cell]"] {
         foreach port $ports {
             lappend sinks [get_pins [get_full_name $cell]/$port]
+            dict set sink_kind [get_full_name $cell]/$port $kind
         }
     }
 }
@@ -29,6 +32,7 @@ foreach lib_cell [get_lib_cells */*] {
 # port-to-pin delay of the later edge, each from the arrival at its own clock port. The SDC's late
 # derate stays in, so the figures are a few percent above the nominal tree delay.
 set latencies [dict create]
+set by_kind [dict create]
 set unclocked {}
 foreach pin $sinks {
     set pin_clocks [get_property $pin clocks]
@@ -49,6 +53,7 @@ foreach pin $sinks {
         set name [get_name $clock]
         if {$name ni $clocks || $latency eq ""} continue
         dict lappend latencies $name [list $latency [get_full_name $pin]]
+        dict lappend by_kind "$name [dict get $sink_kind [get_full_name $pin]]" $latency
     }
 }
 
@@ -72,6 +77,14 @@ foreach name $clocks {
         if {[lindex $entry 0] > $limit_ps} { incr over }
     }
     puts [format "insertion: %s %s latest %s, earliest %s" $corner $name $high_pin $low_pin]
+    foreach kind {registers macros} {
+        if {![dict exists $by_kind "$name $kind"]} continue
+        set values [lsort -real [dict get $by_kind "$name $kind"]]
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        puts [format "insertion: %s %s %s %d min %.1f mean %.1f max %.1f ps" $corner $name $kind \
+            [llength $values] [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+    }
     puts [format "INSERTION %s %s sinks %d max %.1f min %.1f mean %.1f ps limit %.1f over %d %s" \
         $corner $name [llength $entries] $high $low $mean $limit_ps $over [expr {$over ? "FAIL" : "PASS"}]]
     if {$over} { set failed 1 }
