@@ -25,7 +25,7 @@ CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_fin
 GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl tools/trunk_layers.tcl
 ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
 FINAL_INPUTS = flow/config.mk flow/final_setup.tcl flow/final_timing.tcl
-VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
+VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin_table.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts grt route eco final views signoff pictures layout-picture check clean
 
@@ -58,7 +58,7 @@ views: final
 
 # sign-off and the own checks on the default build folder, which the sign-off configuration reads
 SIGNOFF_OUT ?= build/signoff/perham_repl
-OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop
+OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views
 signoff: views
 	@status=0; \
 	signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
