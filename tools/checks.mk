@@ -42,7 +42,7 @@ corner_libs = $(foreach vt,$(CHECK_VTS), \
 	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: check-rules check-insertion check-slvt check-xprop check-scan test-checks
+.PHONY: check-rules check-insertion check-slvt check-xprop check-scan check-views test-checks test-views
 
 check-rules:
 	@RULES_DEF=$(abspath $(FINAL_DEF)) RULES_LEFS="$(CHECK_LEFS)" RULES_CLOCK_PORTS="$(RULES_CLOCKS)" \
@@ -82,6 +82,19 @@ check-scan:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan --sim '$(CHECK_SIM)' \
 		--cells $(CELL_MODELS) --models $(MACRO_MODELS)
 
+# hand-off views against the layout, each model against the block at its corner
+VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/perham_repl.lef
+VIEWS_CHECK_LIB_SS ?= $(VIEWS_DIR)/perham_repl_SS.lib
+VIEWS_CHECK_LIB_FF ?= $(VIEWS_DIR)/perham_repl_FF.lib
+VIEWS_CHECK_SDC ?= $(VIEWS_DIR)/perham_repl_model.sdc
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@python3 checks/views_check.py --lef $(VIEWS_CHECK_LEF) --def $(FINAL_DEF) --tech-lef $(firstword $(CHECK_LEFS)) \
+		--pins flow/pins.tcl --config flow/config.mk --netlist $(FINAL_NETLIST) --model-sdc $(VIEWS_CHECK_SDC) \
+		$(foreach corner,SS FF,--corner $(corner) $(SPEF_$(corner)) $(VIEWS_CHECK_LIB_$(corner)) "$(strip $(call corner_libs,$(corner)))") \
+		--timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/views > $(CHECKS_DIR)/views/views_check.log 2>&1; \
+		status=$$?; grep '^VIEWS' $(CHECKS_DIR)/views/views_check.log; exit $$status
+
 # each check on a bad input, where it must fail with its own verdict
 TEST_DIR = $(CHECKS_DIR)/tests
 expect_fail = if $(1) > $(TEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; status=1; \
@@ -100,6 +113,15 @@ test-checks:
 	$(call expect_fail,$(MAKE) --no-print-directory check-xprop CHECKS_DIR=$(TEST_DIR) XPROP_RTL="$(addprefix $(TEST_DIR)/,$(RTL_FILES))",check-xprop,^XPROP .*unknown|^XPROP FAIL) \
 	python3 tests/scan_netlist.py $(TEST_DIR)/scan_gate.v --fault clock_gate || exit 1; \
 	$(call expect_fail,$(MAKE) --no-print-directory check-scan CHECKS_DIR=$(TEST_DIR) SCAN_NETLIST=$(TEST_DIR)/scan_gate.v,check-scan,^SCAN_SHIFT .* FAIL) \
+	exit $$status
+
+# the views check on a faulty abstract and a fast model with slow delays
+test-views:
+	@rm -rf $(TEST_DIR)/views && mkdir -p $(TEST_DIR)/views
+	@status=0; \
+	python3 tests/cases/views_faults.py $(VIEWS_CHECK_LEF) $(VIEWS_CHECK_LIB_SS) $(TEST_DIR)/views || exit 1; \
+	$(call expect_fail,$(MAKE) --no-print-directory check-views CHECKS_DIR=$(TEST_DIR)/views \
+		VIEWS_CHECK_LEF=$(TEST_DIR)/views/perham_repl.lef VIEWS_CHECK_LIB_FF=$(TEST_DIR)/views/perham_repl_FF.lib,check-views,^VIEWS .*FAIL) \
 	exit $$status
 
 .DEFAULT_GOAL := $(checks_default_goal)

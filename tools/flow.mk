@@ -56,16 +56,33 @@ def_command = $(LAYOUT_TOOL) -exit -no_init flow/write_def.tcl
 picture_command = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init flow/picture.tcl
 
 
-# hand-off views, one layout tool session a corner
+# hand-off views, one extraction and one layout tool session a corner
+# The extraction runs in openroad from the final DEF, as the sign-off's does: the layout tool's own
+# extractor gave 10% more capacitance from the same rules and cut resistances. Threads are fixed, so
+# that the views do not depend on the machine.
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_THREADS = 4
+EXTRACTION_TOOL := $(shell command -v openroad)
+views_extraction = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CORNER=$(1) \
+	$(LAYOUT_MAKE) NUM_CORES=$(VIEWS_THREADS) OPENROAD_EXE=$(EXTRACTION_TOOL) run \
+	RUN_SCRIPT=$(CURDIR)/flow/views_spef.tcl RUN_LOG_NAME_STEM=views_spef_$(1) \
+	> $(LAYOUT_WORK)/views_spef_$(1).log 2>&1
+# The layout tool times the inputs of a gate that one net drives as switching together, and the
+# sign-off's timer takes them one by one. The models are timed as the sign-off times the block,
+# which moved port slack by up to 6 ps.
+VIEWS_TIMER_SETUP = set_joint_inputs 0
 views_session = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CORNER=$(2) VIEWS_LEF=$(3) \
-	$(LAYOUT_MAKE) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
-	> $(LAYOUT_WORK)/views_$(2).log 2>&1
+	VIEWS_TIMER_SETUP="$(VIEWS_TIMER_SETUP)" \
+	$(LAYOUT_MAKE) NUM_CORES=$(VIEWS_THREADS) CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	RUN_LOG_NAME_STEM=views_$(2) > $(LAYOUT_WORK)/views_$(2).log 2>&1
 views_command = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
+	&& $(call views_extraction,SS) && $(call views_extraction,FF) \
+	&& test -s $(VIEWS_DIR)/perham_repl_SS.spef && test -s $(VIEWS_DIR)/perham_repl_FF.spef \
 	&& $(call views_session,slow,SS,1) && $(call views_session,fast,FF,0) \
 	&& test -s $(VIEWS_DIR)/perham_repl_SS.lib && test -s $(VIEWS_DIR)/perham_repl_FF.lib \
 	&& test -s $(VIEWS_DIR)/perham_repl.lef \
+	&& cp $(FINAL_DIR)/perham_repl.gds $(VIEWS_DIR)/perham_repl.gds \
+	&& python3 flow/pin_table.py $(FINAL_DIR)/perham_repl.def $(VIEWS_DIR)/perham_repl_pins.csv \
 	&& cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/perham_repl.v \
-	&& cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/perham_repl.spef \
 	&& cp constraints/func.sdc $(VIEWS_DIR)/perham_repl_func.sdc \
 	&& cp constraints/shift.sdc $(VIEWS_DIR)/perham_repl_shift.sdc
