@@ -34,6 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stress",
+      "+test=line_rate",
       "+test=latency",
       "+test=credit",
       "+test=lists",

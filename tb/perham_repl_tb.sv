@@ -98,6 +98,7 @@ module perham_repl_tb;
   int failures = 0;
   int cyc = 0;
   int acyc = 0;
+  realtime core_edge_time = 0.0;
   int watchdog_cycles = 60000;
   int credit_queues = 64;
 
@@ -165,6 +166,12 @@ module perham_repl_tb;
 
   // the egress sends this packet's decrements ahead of all others
   int jump_head = -1;
+
+  // descriptors fall due in line_due of every three cycles
+  bit line_on = 0;
+  int line_due = 2;
+  int descs_due = 0;
+  int decs_due = 0;
 
   // activity counters
   int copies_taken = 0;
@@ -540,6 +547,7 @@ module perham_repl_tb;
     int list;
 
     cyc++;
+    core_edge_time = $realtime;
     if (cyc > watchdog_cycles) begin
       fail($sformatf("watchdog: run passed %0d cycles", watchdog_cycles));
       $display("BENCH FAIL %s watchdog", test_name);
@@ -583,6 +591,7 @@ module perham_repl_tb;
       for (int i = 0; i < copy_segments(t.copy); i++)
         if (copy_head(t.copy) == jump_head) dec_q.push_front((copy_head(t.copy) + i) % POINTERS);
         else dec_q.push_back((copy_head(t.copy) + i) % POINTERS);
+      decs_due += copy_segments(t.copy);
       if (!auto_return_off[copy_queue(t.copy)]) begin
         r.due = cyc + return_delay;
         r.queue = copy_queue(t.copy);
@@ -596,6 +605,13 @@ module perham_repl_tb;
       list = gen_lists[rnd(gen_lists.size())];
       void'(offer(list, gen_classes[rnd(gen_classes.size())], rnd_range(gen_segments_min, gen_segments_max),
                   gen_alloc_mode));
+    end
+
+    // scheduled descriptors queue behind desc_ready and still count as offered
+    if (line_on && !core_in_reset && cyc % 3 < line_due) begin
+      descs_due++;
+      if (offer(gen_lists[rnd(gen_lists.size())], rnd(4), 1, 1) < 0)
+        fail("bench: no free pointer for a scheduled descriptor");
     end
 
     // descriptor
@@ -1033,6 +1049,40 @@ module perham_repl_tb;
     drain(3000, "stress");
   endtask
 
+  // one-copy lists at the minimum-size packet rate of the port, two descriptors due in every three cycles
+  task automatic test_line_rate();
+    localparam int WINDOW = 12000;
+    int descs_start;
+    int copies_start;
+    int decs_start;
+    int decs_due_start;
+    void'($value$plusargs("line_due=%d", line_due));
+    set_limits(0, 15, 4096);
+    traffic_lists(4, 1, 1, 0, 15);
+    gen_lists.delete();
+    for (int l = 0; l < 4; l++) gen_lists.push_back(l);
+    line_on = 1;
+    cycles(1000);
+
+    // counters are read between edges, away from the updates
+    @(negedge core_clk);
+    descs_start = descs_due;
+    copies_start = copies_taken;
+    decs_start = decs_taken;
+    decs_due_start = decs_due;
+    repeat (WINDOW) @(negedge core_clk);
+    if (descs_due - descs_start != WINDOW / 3 * line_due)
+      fail($sformatf("bench: %0d descriptors fell due in %0d cycles, expected %0d", descs_due - descs_start,
+                     WINDOW, WINDOW / 3 * line_due));
+    $display("descriptors due %0d, copies %0d, decrements due %0d, taken %0d, descriptors waiting %0d",
+             descs_due - descs_start, copies_taken - copies_start, decs_due - decs_due_start,
+             decs_taken - decs_start, desc_q.size());
+    $display("FIGURE copy_rate_line_pct %s", percent(copies_taken - copies_start, descs_due - descs_start));
+    $display("FIGURE dec_rate_line_pct %s", percent(decs_taken - decs_start, decs_due - decs_due_start));
+    line_on = 0;
+    drain(20000, "line rate");
+  endtask
+
   // first copy and freed pointer on an idle block
   task automatic test_latency();
     set_limits(0, 3, 1000);
@@ -1053,12 +1103,38 @@ module perham_repl_tb;
     $display("FIGURE free_latency_cycles %0d", worst_free_latency);
   endtask
 
+  // descriptors of one class offered in every cycle or every second cycle until desc_ready stays 0 for
+  // 60 cycles. The count includes `already` descriptors of the class accepted before.
+  task automatic fill_held_class(int list, int cls, bit every_cycle, int already, int expected, string shape,
+                                 output int accepted, output int waiting);
+    int start;
+    int low_cycles;
+    int offered;
+    start = descs_taken;
+    low_cycles = 0;
+    offered = 0;
+    while (low_cycles < 60 && offered < 40) begin
+      @(negedge core_clk);
+      if (desc_q.size() == 0 && (every_cycle || !desc_valid)) begin
+        void'(offer(list, cls, 1, 0));
+        offered++;
+      end
+      low_cycles = (desc_valid && s_desc_ready === 1'b0) ? low_cycles + 1 : 0;
+    end
+    accepted = already + descs_taken - start;
+    waiting = desc_q.size() + desc_valid;
+    $display("class %0d descriptors accepted before desc_ready stayed 0 (%s): %0d", cls, shape, accepted);
+    if (low_cycles < 60) fail($sformatf("desc_ready never fell with class %0d stalled on credit (%s)", cls, shape));
+    else if (accepted != expected)
+      fail($sformatf("desc_ready fell after %0d class %0d descriptors (%s), expected %0d", accepted, cls, shape,
+                     expected));
+  endtask
+
   // credit: held copies, full queues, returns and limit writes
   task automatic test_credit();
     int start;
     int accepted;
-    int low_cycles;
-    int class3_offered;
+    int waiting;
     int earlier;
     logic [31:0] data;
 
@@ -1114,21 +1190,7 @@ module perham_repl_tb;
     // class 3 stalls on a queue with no limit until its class queue fills
     for (int k = 0; k < 4; k++) offer_wait(1, 0, 1);
     wait_copies(0, 4, 2000, "class 0 before the stall");
-    start = descs_taken;
-    low_cycles = 0;
-    class3_offered = 0;
-    while (low_cycles < 60 && class3_offered < 40) begin
-      if (desc_q.size() == 0 && !desc_valid) begin
-        void'(offer(2, 3, 1, 0));
-        class3_offered++;
-      end
-      @(posedge core_clk);
-      low_cycles = (desc_valid && s_desc_ready === 1'b0) ? low_cycles + 1 : 0;
-    end
-    accepted = descs_taken - start;
-    $display("class 3 descriptors accepted before desc_ready fell: %0d", accepted);
-    if (low_cycles < 60) fail("desc_ready never fell with class 3 stalled on credit");
-    if (accepted < 6) fail($sformatf("desc_ready fell after %0d class 3 descriptors, fewer than six", accepted));
+    fill_held_class(2, 3, 0, 0, 9, "one record, every second cycle", accepted, waiting);
     if (copies_in_class[3] != 0) fail("class 3 copy left with no limit written");
     void'(offer(1, 0, 1, 0));
     earlier = copies_in_class[0];
@@ -1139,6 +1201,46 @@ module perham_repl_tb;
     wait_copies(0, earlier + 1, 3000, "class 0 after the stall");
     for (int k = 0; k < 4; k++) offer_wait(1, 0, 1);
     drain(3000, "credit stall");
+
+    // descriptors held by a class stalled on credit, by list shape and offer rate
+    put_record(40, make_record(0, 1, 0, 14, 4000));
+    put_entry(6, make_entry(0, 1, 1, 40, 1, 66));
+    for (int k = 0; k < 8; k++) begin
+      put_record(41 + k, make_record(0, 1, k[0], 15, 4001 + k));
+      put_entry(k == 0 ? 7 : 329 + k, make_entry(330 + k, k == 7, k == 0, 41 + k, k == 0 ? 8 : 0, 70 + k));
+    end
+    put_record(49, make_record(0, 1, 1, 16, 4009));
+    put_entry(8, make_entry(0, 1, 1, 49, 1, 88));
+    for (int k = 0; k < 40; k++) put_record(50 + k, make_record(51 + k, k == 39, 0, 1, 4100 + k));
+    put_entry(9, make_entry(0, 1, 1, 50, 40, 99));
+    flush_lists();
+
+    earlier = copies_in_class[3];
+    fill_held_class(6, 3, 1, 0, 10, "one record, every cycle", accepted, waiting);
+    set_limit(14, 1000);
+    wait_copies(3, earlier + accepted + waiting, 3000, "class 3 after the every-cycle fill");
+    drain(3000, "every-cycle fill");
+
+    earlier = copies_in_class[1];
+    fill_held_class(7, 1, 0, 0, 6, "eight entries of one record", accepted, waiting);
+    set_limit(15, 1000);
+    wait_copies(1, earlier + 8 * (accepted + waiting), 3000, "class 1 after the long-list fill");
+    drain(3000, "long-list fill");
+
+    // a class 0 walk holds level 2 while two class 3 walks queue behind it, so level 2 then starts
+    // both in successive cycles and the third pending slot fills
+    earlier = copies_in_class[3];
+    @(negedge core_clk);
+    void'(offer(8, 3, 1, 0));
+    cycles(30);
+    start = copies_in_class[0];
+    @(negedge core_clk);
+    void'(offer(9, 0, 1, 0));
+    wait_copies(0, start + 2, 200, "class 0 walk ahead of the fill");
+    fill_held_class(8, 3, 1, 1, 11, "one record behind a class 0 walk", accepted, waiting);
+    set_limit(16, 1000);
+    wait_copies(3, earlier + accepted + waiting, 3000, "class 3 after the fill behind class 0");
+    drain(3000, "fill behind class 0");
 
     // returns beyond the limit and to queues at or above CREDIT_QUEUES
     set_limit(9, 100);
@@ -1898,6 +2000,45 @@ module perham_repl_tb;
     apb_check(REG_QUEUE_INDEX, 0, "QUEUE_INDEX after the second APB reset");
   endtask
 
+  // an access to ERR_CREDIT with an out-of-range credit return whose credit_valid rises `lead` core edges
+  // after the access starts. Every access starts at one phase of apb_clk against core_clk, so that its
+  // crossing takes the same number of core cycles each time.
+  task automatic clear_race_trial(bit write, int lead, output logic [31:0] data);
+    realtime start;
+    realtime period;
+    realtime step;
+    realtime width;
+    realtime phase;
+    int first_edge;
+    int waited;
+    bit error;
+    @(posedge core_clk);
+    start = $realtime;
+    @(posedge core_clk);
+    period = $realtime - start;
+    step = 2.0 * APB_HALF_NS - period * $floor(2.0 * APB_HALF_NS / period);
+    width = 0.999 * (step < period - step ? step : period - step);
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      phase = $realtime - core_edge_time;
+      waited++;
+    end while ((phase < 0.4 * period || phase >= 0.4 * period + width) && waited < 100);
+    if (waited >= 100) fail("bench: apb_clk never reached the phase of the clear sweep");
+
+    first_edge = cyc;
+    #(APB_SKEW_NS);
+    apb_free_time = $realtime;
+    fork
+      apb_access(write, REG_ERR_BASE + 12'h018, '0, data, error);
+      begin
+        do @(negedge core_clk); while (cyc < first_edge + lead - 1);
+        manual_return_q.push_back(return_t'{0, 127, 1});
+      end
+    join
+    if (error) fail($sformatf("ERR_CREDIT %s ended with PSLVERR", write ? "write" : "read"));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     int head;
@@ -1996,6 +2137,44 @@ module perham_repl_tb;
     apb_check(REG_ERR_BASE + 12'h014, 0, "ERR_COUNT_ZERO after clear");
     apb_check(REG_ERR_BASE, 5, "ERR_DESC untouched by another counter's clear");
     clear_errors();
+
+    // an error event swept over the cycles around a clearing write. A read samples the counter in the
+    // cycle in which a write clears it, so the first lead that a read misses puts the event in that cycle.
+    begin
+      localparam int LEAD_LOW = 12;
+      localparam int LEAD_HIGH = 24;
+      logic [31:0] value;
+      int clear_lead;
+      clear_lead = -1;
+      for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
+        clear_race_trial(0, lead, data);
+        if (data > 1) fail($sformatf("ERR_CREDIT reads %0d with one event", data));
+        if (data == 0 && clear_lead < 0) clear_lead = lead;
+        if (data == 1 && clear_lead >= 0)
+          fail($sformatf("ERR_CREDIT read sees the event at lead %0d after missing it at lead %0d", lead, clear_lead));
+        cycles(10);
+        apb_check(REG_ERR_BASE + 12'h018, 1, "ERR_CREDIT after the read sweep event");
+        apb_write(REG_ERR_BASE + 12'h018, 0);
+        error_model[ERR_CREDIT] = 0;
+      end
+      $display("clear sweep: a read of ERR_CREDIT misses an event from lead %0d", clear_lead);
+      if (clear_lead <= LEAD_LOW || clear_lead >= LEAD_HIGH) begin
+        fail("bench: the clear sweep does not reach across the clearing cycle");
+      end else begin
+        for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
+          for (int k = 0; k < 2; k++) manual_return_q.push_back(return_t'{0, 127, 1});
+          cycles(8);
+          clear_race_trial(1, lead, data);
+          cycles(10);
+          apb_read(REG_ERR_BASE + 12'h018, value);
+          if (value != (lead > clear_lead ? 1 : 0))
+            fail($sformatf("ERR_CREDIT %0d after a clearing write with its event at lead %0d (clearing cycle at %0d)",
+                           value, lead, clear_lead));
+          apb_write(REG_ERR_BASE + 12'h018, 0);
+          error_model[ERR_CREDIT] = 0;
+        end
+      end
+    end
 
     // a head-entry write with no walk in progress leaves DRAINED at 1
     apb_write(REG_ENTRY_INDEX, 0);
@@ -2109,6 +2288,7 @@ module perham_repl_tb;
     case (test_name)
       "workload": test_workload();
       "stress": test_stress();
+      "line_rate": test_line_rate();
       "latency": test_latency();
       "credit": test_credit();
       "lists": test_lists();
