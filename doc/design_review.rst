@@ -27,7 +27,7 @@ layout run that covers it.
        packet, because a set is a read and a write. Aligned heads all fell in bank 0.
      - high
      - Sets counted in the bank budget, XOR bank hash, range operations only to the banks a packet
-       covers, 8-deep bank queues, stress run reported.
+       covers, 8-deep bank queues. The one-copy case is R17.
      - ``workload``, ``stress`` (with aligned heads)
    * - R3
      - A walk that starts during a three-write list edit sets a count of 2 and sends 3 copies. A looping
@@ -65,8 +65,9 @@ layout run that covers it.
      - A credit stall in class 3 fills its queue, ``desc_ready`` falls and class 0 waits. The plan had
        claimed the stall stays in its class.
      - medium
-     - Claim corrected. The interface specification gives the occupancy at which ``desc_ready`` falls.
-     - ``credit``
+     - Claim corrected. The interface specification gives the occupancy at which ``desc_ready`` falls,
+       6 to 11 descriptors of the held class by what the walker holds.
+     - ``credit``: the exact count for four list shapes, both ends of the range among them
    * - R9
      - The 2 x 2 count block is 84 um tall. Flush with the east edge it left 40 um of edge for 146 pins.
      - medium
@@ -125,3 +126,12 @@ layout run that covers it.
      - The walk ends on visited records (copies sent plus dropped) reaching the total, then one correction
        subtracts the copies not sent.
      - ``lists`` (looped list with an out-of-range queue)
+   * - R17
+     - One-copy lists at one descriptor per cycle need a set and a decrement for every copy, each a read
+       and a write of a single-port count bank, which is all four accesses of the four banks in every
+       cycle. The block takes 80.8% of cycles for copies and decrements, against one of each per cycle.
+     - high
+     - None in this release: the case stays a listed miss of the sustained rate, and eight count banks
+       are an open item of the plan. The port's minimum-size packet rate, two one-copy descriptors in
+       every three cycles, is held to 99.9% of offered.
+     - ``stress`` (the miss, reported), ``line_rate`` (the line rate, bound)

@@ -246,6 +246,35 @@ descriptors, so the sixth entry takes a descriptor accepted in the cycle in whic
 A class queue entry is released when the walker starts that descriptor's walk. A descriptor with a
 segment count of 0 is accepted, counted in ``ERR_DESC`` and dropped.
 
+A class whose copies are held by credit goes on taking descriptors until its class queue holds five, and
+it then holds 6 to 11 descriptors in all. Five or six of them are in the class queue, six when a
+descriptor is accepted in the cycle in which the fifth arrives. Up to two are walks that the first list
+level has read ahead, fewer while later entries of earlier walks fill its 4-entry interface FIFO. One to
+three are walks whose copies are in the 3-entry pending FIFO. The second list level starts a walk only
+while at most one copy of the class is pending, so a third walk is held only when it started in the cycle
+after the second, which needs two walks waiting for the second level (behind a walk of a higher class,
+for example). With every record naming the held queue and no other traffic than the table names, a class
+that starts empty holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - list of the held class
+     - descriptors offered
+     - held when ``desc_ready`` stays 0
+   * - one entry, one record
+     - in every second cycle
+     - 9
+   * - one entry, one record
+     - in every cycle
+     - 10
+   * - eight entries, one record each
+     - in every second cycle
+     - 6
+   * - one entry, one record
+     - one, then in every cycle while a class 0 walk of 40 copies holds the second level
+     - 11
+
 A walk reads the head entry named by ``list``. If that entry's ``is_head`` is 0, or its ``total`` is 0,
 the walk makes no copy, ``ERR_HEAD`` counts one, and every segment of the packet is freed at once.
 Otherwise the count of each of the packet's segments is set to ``total``, and the walk visits the
@@ -317,7 +346,10 @@ Every pointer whose count reaches 0 leaves once on ``free_ptr``. The order of fr
 ``dec_ready`` is registered and falls early enough that no accepted decrement is ever lost, whatever
 sets and corrections enter at the same time. With traffic of single-segment packets, two or more copies
 each, decrements of whole copies in the order in which copies left, and ``free_ready`` high, the block
-takes a copy and a decrement in at least 99.9% of cycles.
+takes a copy and a decrement in at least 99.9% of cycles. With one copy per descriptor, offered in two of every three
+cycles (the port's minimum-size packet rate), it takes at least 99.9% of the descriptors and decrements
+offered. At one descriptor in every cycle with one copy each it takes about 80% of them, because every
+copy then needs a set and a decrement of the single-port count banks.
 
 Latency
 ~~~~~~~
@@ -458,8 +490,9 @@ and read data 0. Reserved bits read 0.
      - RW
      - credit returns beyond the limit or to a queue at or above ``CREDIT_QUEUES``
 
-Error counters are 16 bits wide, stop at 0xFFFF and are cleared by a write of any value. A counter event
-in the cycle of the clearing write is lost.
+Error counters are 16 bits wide, stop at 0xFFFF and are cleared by a write of any value. The write
+clears the counter in the core cycle in which a read crossing at the same time would sample it, and a
+counter event in that cycle is lost.
 
 List edits
 ~~~~~~~~~~

@@ -155,22 +155,39 @@ operation that enter one bank in one cycle are queued range operation first.
 Throughput
 ----------
 
-One copy per cycle is reached when the egress takes a copy every cycle and credits suffice. One decrement
-frees at most one pointer, and a packet of S segments sent as C copies needs S x C decrements, so the
-pointer pool stays in balance at one copy and one decrement per cycle only with single-segment packets.
-The bound workload is therefore single-segment packets with 2 to 6 copies each, buffer heads taken from
-the buffer manager's free list, decrements of whole copies in the order in which the copies left, and
-``free_ready`` high. Each copy's decrement then costs a read and a write, and each packet's set one more,
-which is (2 + 2/C) of the four bank accesses per cycle. Coalescing in the holding register takes
-successive decrements of one packet's copies as one read and one write.
+The specification's sustained rate is one copy and one decrement per cycle. One copy per cycle is
+reached when the egress takes a copy every cycle and credits suffice. One decrement frees at most one
+pointer, and a packet of S segments sent as C copies needs S x C decrements, so the pointer pool stays in
+balance at one copy and one decrement per cycle only with single-segment packets. Each copy's decrement
+costs a read and a write of a count bank, and each packet's set one more read and write, which is
+(2 + 2/C) of the four bank accesses per cycle. Coalescing in the holding register takes successive
+decrements of one packet's copies as one read and one write.
 
-The workload run prints ``FIGURE copy_rate_pct`` and ``FIGURE dec_rate_pct`` over a steady window of at
-least 10,000 cycles: copies taken, and decrements taken, per cycle of the window, in percent. The
-specification holds both to at least 99.9. A second run at the minimum-size line rate (one copy per
-descriptor) with single-segment packets at random pointers prints ``copy_rate_stress_pct`` and
-``dec_rate_stress_pct``, which are reported, not bound: at one copy per packet a decrement and a set need
-all four accesses per cycle. Packets of several segments are limited by the decrement rate, not by this
-block.
+The workload run measures multicast traffic: single-segment packets with 2 to 6 copies each, buffer
+heads taken from the buffer manager's free list, decrements of whole copies in the order in which the
+copies left, and ``free_ready`` high. It prints ``FIGURE copy_rate_pct`` and ``FIGURE dec_rate_pct`` over
+a steady window of at least 10,000 cycles: copies taken, and decrements taken, per cycle of the window,
+in percent. The specification holds both to at least 99.9.
+
+The ``line_rate`` run offers one-copy descriptors of all four classes, single-segment packets at random
+pointers, on a fixed schedule with a descriptor due in two of every three cycles, which is the
+minimum-size packet rate of the port. It prints ``copy_rate_line_pct`` and ``dec_rate_line_pct`` over a
+window of 12,000 cycles, as copies taken per descriptor due and decrements taken per decrement due, in
+percent. A descriptor or decrement that waits for its ready counts in the window in which it fell due.
+The specification holds both figures to at least 99.9.
+
+One-copy lists at one descriptor per cycle miss the sustained rate. Every copy then needs a set and a
+decrement, each a read and a write of a single-port bank, which is all four accesses of the four banks
+in every cycle, and any two operations that meet in one bank cost a cycle. The ``stress`` run measures
+this case with single-segment packets at random and at aligned pointers, and prints
+``copy_rate_stress_pct`` and ``dec_rate_stress_pct`` (and ``*_aligned_pct``) as copies and decrements
+taken per cycle of the window. The miss is listed in ``signoff/pending``. Packets of several segments
+are limited by the decrement rate, not by this block.
+
+Open item: eight count banks in place of four would give eight accesses per cycle, enough for a set and
+a decrement of every copy at one descriptor per cycle with room for bank conflicts. It costs four more
+256x64 macros (2,809 um2, 40% more macro area), a wider bank hash and a new floorplan, so it needs a
+change of the frozen RTL and outline and is not taken in this release.
 
 Clocks, resets and modes
 ------------------------
@@ -230,14 +247,46 @@ reset synchronizers' 16 flops are the only flops outside the chains, and no chai
 synchronizer's first stage. Clock gates are the kit's ICG cells behind ``clock_gate``, with the test
 enable on ``scan_en``. The SRAMs are not scanned.
 
+The specification gives the scan ports a budget of 3.0 ns in and out in both modes. In ``func`` the
+chains are false paths, because ``scan_en`` is held at 0 there and every chain's first flop takes its
+functional input, so the ports are timed in ``shift`` alone.
+
 Sizing
 ------
 
 ``CREDIT_QUEUES`` is a parameter of the top that may be set from 48 to 80. The egress queue field is 7
 bits wide for every setting. The credit ledger is the unit that grows with it, at about 380 cells per
 queue, because each queue has its own limit, outstanding count, subtractor and clamp. At the planned 64
-queues the first synthesis gave 49,503 cells and placement 60,494 instances, so the parameter is set to
-48, the setting nearest 50,000 placed instances (runs r01 and r02 in the run table).
+queues the first synthesis gave 49,503 cells and placement 60,494 instances (run r01), so the parameter
+is set to 48, the allowed value nearest the specification's 50,000 (run r02).
+
+The specification's 50,000 instances is an estimate, and the block is larger once placed. At 48 queues
+it has 44,986 synthesized cells and 53,898 placed instances before the clock tree (run r02), and 59,466
+instances at sign-off (run r09), not counting 5,153 tap cells and the filler.
+
+.. list-table:: Instances at sign-off, run r09
+   :header-rows: 1
+
+   * - kind
+     - instances
+   * - logic cells (synthesized cells and the gates that setup repair remapped in their place)
+     - 45,749
+   * - hold buffers
+     - 9,291
+   * - setup repair buffers
+     - 3,284
+   * - clock tree buffers
+     - 757
+   * - port buffers
+     - 370
+   * - tie cells
+     - 15
+   * - in all
+     - 59,466
+
+Hold buffers cost the most. The scan swap and the padding add area but no instances: the scan flops
+take 863.3 um2 more than the plain flops, and every cell with six or more signal pins keeps one site
+free on each side.
 
 Floorplan
 ---------
