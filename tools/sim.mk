@@ -10,7 +10,7 @@ SIM_RTL ?= $(wildcard rtl/*.sv) $(wildcard models/*.sv)
 SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # Verilator takes the first of two modules with one name, so this model stands in for the kit's own
 SIM_VERILATOR_CELLS ?= tb/async_clear_flop_model.sv
-SIM_RUNS ?= workload stress latency credit lists backpressure preempt core_reset apb_reset registers both_reset
+SIM_RUNS ?= workload stress line_rate latency credit lists backpressure preempt core_reset apb_reset registers both_reset
 SIM_SEED ?= 1
 SIM_PERIOD ?= 1.1198
 SIM_THREADS ?= 8
