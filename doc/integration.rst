@@ -2,74 +2,296 @@ Integration notes
 =================
 
 Perham-REPL is hardened once and placed 16 times, once for each egress slice. Each copy is a flat block
-with its own clock tree and power grid, and the chip reaches it only through its pins, its supply straps
-and the routing tracks that it leaves free.
+with its own clock tree and power grid, and the chip reaches it only through its pins, its M9 supply
+straps and the M6 and M7 tracks that it leaves free. Figures below come from the sign-off run named in
+each table (``runs/README.rst``), on the layout that ``make signoff`` builds from a clean checkout.
 
 Hand-off views
 --------------
+
+``make views`` builds every view from the routed block into ``build/flow/views``, and ``make signoff``
+builds them before it checks them. Nothing in the list is committed, because each is rebuilt from the
+committed sources in one command.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - made by
+     - file
      - contents
    * - GDS
-     - ``make final``
+     - ``perham_repl.gds``
      - the routed block, cells and macros merged
    * - netlist
-     - ``make views``
-     - the final Verilog netlist with scan chains
+     - ``perham_repl.v``
+     - the final Verilog netlist with the scan chains stitched
+   * - constraints
+     - ``perham_repl_func.sdc``, ``perham_repl_shift.sdc``, ``perham_repl_model.sdc``
+     - the functional and shift constraints that sign-off reads, and the functional ones without the
+       driving cells, from which the timing models were written
+   * - parasitics
+     - ``perham_repl_SS.spef``, ``perham_repl_FF.spef``
+     - the final layout extracted for the slow and the fast corner, as sign-off extracts it (the kit
+       has one set of extraction rules, so the two files hold the same parasitics)
    * - LEF abstract
-     - ``make views``
-     - outline, pins, obstructions on M1 to M7 with every fourth M6 and M7 track left open
+     - ``perham_repl.lef``
+     - outline, signal pins, VDD and VSS on the M9 straps, M1 to M5 closed but for a hole around each
+       pin, M6 and M7 closed but for the reserved tracks, M8 straps as obstructions
+   * - pin table
+     - ``perham_repl_pins.csv``
+     - every signal pin with its edge, layer and centre, in order along each edge
    * - Liberty
-     - ``make views``
-     - timing models at SS and FF, each written in a session with that corner alone
-   * - SPEF and SDC
-     - ``make views``
-     - extracted parasitics of the final layout and the functional and shift constraints
+     - ``perham_repl_SS.lib``, ``perham_repl_FF.lib``
+     - timing models, each written in a session with that corner alone and from constraints without
+       the driving cells
    * - rule-check report
-     - ``make check-rules``
+     - output of ``make check-rules``
      - the three manufacturability counts on the routed block
 
-Pins and edges
---------------
+The views check in ``make signoff`` holds the LEF to the reserved tracks and the planned pin edges and
+layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
+setup, hold and clock-to-output at named ports of every interface.
 
-Descriptors enter on the west edge, copies leave and credit returns enter on the east edge, decrements
-enter and freed pointers leave on the north edge, and APB, the two clocks, the two resets and the scan
-ports are on the south edge. Signal pins are on M4 and M5. The supply pins are the M9 straps of the
-block's grid. No signal of the block is routed on M8 or M9, and M6 and M7 carry no power.
+The models carry no on-chip variation on their clock-to-output arcs. The chip must derate the block's
+cell by 5%, as the block's own constraints derate its cells. The models count from the clock pin, not
+from the mean arrival at the registers, and the shift mode has no model.
 
-Every fourth M6 and M7 track across the block is kept free for the chip's routing. The LEF abstract
-shows those tracks open, and the block's own wiring never uses them.
+Clock
+-----
 
-Clocks
-------
+``core_clk`` enters on the south edge and ``apb_clk`` beside it. Insertion delay is measured from each
+clock pin to every register and SRAM clock pin of the block, with the extracted parasitics and the late
+derate of the functional constraints (``make check-insertion``). Port budgets count from the mean
+arrival at the block's registers, as sign-off computes it without the derate.
 
-``core_clk`` reaches every flop and macro clock pin of the block within 350 ps of the pin, so a slice
-balances with its neighbours and with the egress queue manager. Port budgets count from the mean clock
-arrival at the block's registers. ``apb_clk`` is asynchronous to ``core_clk``. In the shift mode both
-clocks run at 100 MHz with ``scan_en`` high.
+.. list-table:: Insertion delay of ``core_clk`` (ps), run r09
+   :header-rows: 1
 
-Resets
-------
+   * - corner
+     - registers, min / mean / max
+     - SRAM clock pins, min / mean / max
+     - mean arrival for port budgets
+   * - SS
+     - 248.3 / 263.9 / 282.4
+     - 269.2 / 272.2 / 278.8
+     - 240.8
+   * - TT
+     - 179.6 / 193.1 / 202.8
+     - 196.7 / 199.8 / 204.9
+     - 175.0
+   * - FF
+     - 142.7 / 153.4 / 163.0
+     - 154.9 / 159.1 / 164.6
+     - 138.8
 
-Each reset pin is asynchronous and is held low for at least 160 ns. A core reset loses the decrements
-and freed pointers in flight and leaves the counts stale, so it must be applied together with the
-resets of every holder of this slice's segment pointers: the buffer manager, the descriptor source, the
-egress queue manager and the egress scheduler. None of them may leave reset before all have been cleared.
-Software writes the credit limits again after a core reset. An APB reset alone leaves traffic running.
+``apb_clk`` reaches its 428 registers in 100.7 to 111.3 ps at SS (mean arrival 95.5 ps), 72.4 to 84.8
+ps at TT (70.5 ps) and 56.9 to 70.1 ps at FF (57.5 ps). Every insertion delay is below the 350 ps limit, so a
+slice balances with its neighbours and with the egress queue manager.
+
+The worst hold slack of the block alone is +8.0 ps at FF (run r09). Flat chip-level timing of a block
+has read 4 to 6 ps worse than the block alone, so the block keeps at least 6 ps of hold slack at FF, and
+about 2 ps remain for the chip at the present figure.
+
+Ports
+-----
+
+Every input is registered at the boundary and every output leaves a register. ``copy_ready`` and
+``free_ready`` are the exceptions on the input side: each drives its output register's load enable
+directly, because a valid/ready sender must take the next item in the cycle in which the current one is
+taken. Budgets are the outside delay in each direction, with ``BUFx4_ASAP7_75t_R`` driving each input
+and 5 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge, layer
+     - budget (in, out)
+     - timing at the boundary
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - west, M4
+     - 450 ps, 450 ps
+     - registered both ways
+   * - ``copy_valid``, ``copy_data``, ``copy_ready``
+     - east, M4
+     - 505 ps, 505 ps
+     - outputs registered, ``copy_ready`` to the output register's load enable (fanout 129)
+   * - ``credit_valid``, ``credit_queue``, ``credit_segments``
+     - east, M4
+     - 615 ps
+     - registered, no ready
+   * - ``dec_valid``, ``dec_ptr``, ``dec_ready``
+     - north, M5
+     - 560 ps, 560 ps
+     - registered both ways
+   * - ``free_valid``, ``free_ptr``, ``free_ready``
+     - north, M5
+     - 450 ps, 450 ps
+     - outputs registered, ``free_ready`` to the output register's load enable
+   * - ``apb_*``
+     - south, M5
+     - 4.0 ns, 4.0 ns against ``apb_clk``
+     - registered both ways
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south, M5
+     - 3.0 ns, 3.0 ns in ``shift`` and in ``func``
+     - ``scan_in`` to the first flop of each chain, ``scan_out`` from the last
+   * - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
+     - south, M5
+     -
+     - clocks, and resets into their synchronizers
+
+The pins of each edge are placed along their interface's span, not in bit order. The views include
+``perham_repl_pins.csv``, which lists every signal pin with its edge, layer and centre in the order met
+along each edge (west and east from south to north, south and north from west to east). All 16
+instances use that one abstract and are placed unmirrored (R0): a mirror about either axis moves one
+pair of interfaces to the opposite edge.
 
 Power
 -----
 
-The static IR drop limit of 3% per rail is the block's share when it is fed at its own M9 straps. The
-chip's grid above the block adds its own drop, which the chip's budget must leave room for.
+The supply pins are the block's M9 straps, which run the full core height from y = 1.071 to 135.009
+um. M8 straps cross below them at 2.56 um pitch, 0.2 um wide, VDD and VSS interleaved.
 
-Scan
+.. list-table:: Supply straps and drop, run r09
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - M9 straps
+     - 1.6 um wide, pitch 19.44 um for each net, 11 of each
+   * - first strap centres (from the block's origin)
+     - VSS at x = 9.200 um, VDD at x = 12.400 um
+   * - power at the workload, TT
+     - 48.6 mW, of which 39.3 mW in the macros (estimate: typical-only SRAM views)
+   * - static IR drop, fed at every M9 strap
+     - 0.94% of VDD, 0.87% of VSS
+   * - drop left for the chip's grid
+     - 2.0% of each rail, so that the two levels stay within 3%
+
+The drop figure uses the specification's macro power (2.0 mW for each 256x64 and 3.5 mW for each
+256x128 macro).
+
+Reserved tracks
+---------------
+
+Every fourth M6 and M7 track across the whole block is reserved for the chip's routing. The block's
+own wiring never uses them, and the LEF abstract leaves them open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - first reserved track (from the block's origin)
+     - pitch
+     - count
+   * - M6
+     - horizontal
+     - y = 0.016 um
+     - 0.256 um
+     - 532
+   * - M7
+     - vertical
+     - x = 0.016 um
+     - 0.256 um
+     - 846
+
+Each reserved track is open in the abstract for a wire of the layer's width with the layer's spacing on
+either side, and the obstruction strips between tracks carry ``DESIGNRULEWIDTH`` of one wire width, so
+that a chip wire on a reserved track is held only to the minimum spacing from them. A chip-level global
+router that merges a block's obstructions into one box per layer plans no route across the block, so
+feedthroughs on the reserved tracks need their own route guides. An instance placed R0 at an origin on a
+0.192 um grid has its pins and its reserved tracks on the chip's track grids. The abstract does not show
+the block's own V6 cuts, which may stand one track from a reserved one, so a chip via where two reserved
+tracks cross is checked against them only by the chip's DRC on the merged GDS.
+
+Resets
+------
+
+Each reset pin is asynchronous at the pin and synchronized inside the block in both domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - 16 ``apb_clk`` cycles (160 ns, 143 ``core_clk`` cycles)
+     - class queues, walks, pending copies, bank queues, free FIFO, credits and limits, error
+       counters, the core end of the APB crossing
+     - list and count memories (counts stale)
+   * - ``apb_rst_n``
+     - 16 ``apb_clk`` cycles (160 ns)
+     - APB registers and staging, both ends of the APB crossing
+     - all traffic state
+   * - both together
+     - 16 ``apb_clk`` cycles (160 ns)
+     - both of the above
+     - memories
+
+The length covers the other domain's synchronizer and the return of the crossing's request and
+acknowledge to 0, with both clocks running. A core reset loses the decrements and freed pointers in
+flight and leaves the counts stale, so it must be applied together with the resets of every holder of
+this slice's segment pointers: the buffer manager, the descriptor source, the egress queue manager and
+the egress scheduler. None of them may leave reset before all have been cleared, and software writes
+the credit limits again afterwards. An APB reset alone leaves traffic running. An APB access in flight
+at a core reset ends with ``apb_pslverr``, and so does an access to core state while the core is in
+reset.
+
+Test
 ----
 
-There are eight chains, ``scan_in[i]`` to ``scan_out[i]``: seven clocked by ``core_clk`` and one by
-``apb_clk``. The chains are stitched by location and shift in the ``shift`` mode. The reset
-synchronizers are not scanned, and the SRAMs are not scanned.
+.. list-table:: Scan chains, run r09
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - ``scan_in[0]`` to ``scan_out[0]`` through ``scan_in[6]`` to ``scan_out[6]``
+     - ``core_clk``
+     - 1,631 or 1,632 (11,422 in all)
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``apb_clk``
+     - 420
+
+The chains shift with ``scan_en`` at 1 and both clocks at 100 MHz. ``scan_en`` has its own buffer tree
+and also drives the test enable of every clock gate, so the gated registers shift too. It must be held
+at 0 in functional operation, where the chains' ports are not timed against functional data. The kit's scan
+flop has an inverting output only, so every stage inverts and a chain of odd length delivers its input
+inverted. The 16 reset synchronizer flops and the eight SRAMs are not
+scanned.
+
+Throughput
+----------
+
+.. list-table:: Sustained rates by traffic, bench runs of r09
+   :header-rows: 1
+
+   * - traffic
+     - run
+     - copies
+     - decrements
+   * - multicast, single-segment packets of 2 to 6 copies, one descriptor in every cycle it is ready
+     - ``workload``
+     - 100.000% of cycles
+     - 99.980% of cycles
+   * - one copy per descriptor at the port's line rate (two descriptors in three cycles)
+     - ``line_rate``
+     - 100.000% of offered
+     - 100.000% of offered
+   * - one copy per descriptor, one descriptor per cycle, random buffer heads
+     - ``stress``
+     - 80.76% of cycles
+     - 80.72% of cycles
+   * - as above, buffer heads aligned to 16 pointers
+     - ``stress``
+     - 81.43% of cycles
+     - 81.50% of cycles
+
+The one-copy case at one descriptor per cycle misses the sustained rate, because every copy then needs a
+set and a decrement, each a read and a write of a single-port count bank, which is all four accesses of
+the four banks in every cycle. At the port's line rate the core clock is 1.5 times the packet rate, which
+leaves room for the bank conflicts.

@@ -262,7 +262,8 @@ is set to 48, the allowed value nearest the specification's 50,000 (run r02).
 
 The specification's 50,000 instances is an estimate, and the block is larger once placed. At 48 queues
 it has 44,986 synthesized cells and 53,898 placed instances before the clock tree (run r02), and 59,466
-instances at sign-off (run r09), not counting 5,153 tap cells and the filler.
+instances at sign-off (run r09), not counting 5,153 tap cells and the filler. The present flow places
+49,792 instances and the 5,153 taps before the clock tree (run r09).
 
 .. list-table:: Instances at sign-off, run r09
    :header-rows: 1

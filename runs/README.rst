@@ -91,5 +91,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 9,260
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r08
+   * - r09
+     - frozen RTL and outline, line-rate run, clean checkout of ``dff3acf``
+     - whole sign-off under the updated limits, SIGNOFF PASS
+     - +50.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 9,260
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r09
 (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.

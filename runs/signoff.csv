@@ -1,9 +1,11 @@
 name,figure,value
 perham_repl,bench_copy_rate_aligned_pct,81.433
+perham_repl,bench_copy_rate_line_pct,100
 perham_repl,bench_copy_rate_pct,100
 perham_repl,bench_copy_rate_stress_pct,80.76
 perham_repl,bench_cycles,16646
 perham_repl,bench_dec_rate_aligned_pct,81.5
+perham_repl,bench_dec_rate_line_pct,100
 perham_repl,bench_dec_rate_pct,99.98
 perham_repl,bench_dec_rate_stress_pct,80.72
 perham_repl,bench_first_copy_latency_cycles,6
