@@ -52,9 +52,10 @@ The views check in ``make signoff`` holds the LEF to the reserved tracks and the
 layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
 setup, hold and clock-to-output at named ports of every interface.
 
-The models carry no on-chip variation on their clock-to-output arcs. The chip must derate the block's
-cell by 5%, as the block's own constraints derate its cells. The models count from the clock pin, not
-from the mean arrival at the registers, and the shift mode has no model.
+The views check applies the block constraints' 5% cell derate to the model's cell as well, and the
+chip must derate the block's cell in the same way. Without it the SS model read ``desc_ready`` 33 ps
+optimistic for setup and 18 ps pessimistic for hold. The models count from the clock pin, not from the
+mean arrival at the registers, and the shift mode has no model.
 
 Clock
 -----
@@ -84,9 +85,9 @@ arrival at the block's registers, as sign-off computes it without the derate.
      - 154.9 / 159.1 / 164.6
      - 138.8
 
-``apb_clk`` reaches its 428 registers in 100.7 to 111.3 ps at SS (mean arrival 95.5 ps), 72.4 to 84.8
-ps at TT (70.5 ps) and 56.9 to 70.1 ps at FF (57.5 ps). Every insertion delay is below the 350 ps limit, so a
-slice balances with its neighbours and with the egress queue manager.
+``apb_clk`` reaches its 428 registers in 100.7 to 111.3 ps at SS (mean arrival 95.5 ps), 72.4 to 84.8 ps
+at TT (70.5 ps) and 56.9 to 70.1 ps at FF (57.5 ps). Every insertion delay is below the 350 ps limit, so
+a slice balances with its neighbours and with the egress queue manager.
 
 The worst hold slack of the block alone is +8.0 ps at FF (run r09). Flat chip-level timing of a block
 has read 4 to 6 ps worse than the block alone, so the block keeps at least 6 ps of hold slack at FF, and
@@ -259,10 +260,9 @@ Test
 
 The chains shift with ``scan_en`` at 1 and both clocks at 100 MHz. ``scan_en`` has its own buffer tree
 and also drives the test enable of every clock gate, so the gated registers shift too. It must be held
-at 0 in functional operation, where the chains' ports are not timed against functional data. The kit's scan
-flop has an inverting output only, so every stage inverts and a chain of odd length delivers its input
-inverted. The 16 reset synchronizer flops and the eight SRAMs are not
-scanned.
+at 0 in functional operation, where the chains' ports are not timed against functional data. The kit's
+scan flop has an inverting output only, so every stage inverts and a chain of odd length delivers its
+input inverted. The 16 reset synchronizer flops and the eight SRAMs are not scanned.
 
 Throughput
 ----------
