@@ -65,7 +65,7 @@ clock pin to every register and SRAM clock pin of the block, with the extracted 
 derate of the functional constraints (``make check-insertion``). Port budgets count from the mean
 arrival at the block's registers, as sign-off computes it without the derate.
 
-.. list-table:: Insertion delay of ``core_clk`` (ps), run r09
+.. list-table:: Insertion delay of ``core_clk`` (ps), run r10
    :header-rows: 1
 
    * - corner
@@ -89,7 +89,7 @@ arrival at the block's registers, as sign-off computes it without the derate.
 at TT (70.5 ps) and 56.9 to 70.1 ps at FF (57.5 ps). Every insertion delay is below the 350 ps limit, so
 a slice balances with its neighbours and with the egress queue manager.
 
-The worst hold slack of the block alone is +8.0 ps at FF (run r09). Flat chip-level timing of a block
+The worst hold slack of the block alone is +8.0 ps at FF (run r10). Flat chip-level timing of a block
 has read 4 to 6 ps worse than the block alone, so the block keeps at least 6 ps of hold slack at FF, and
 about 2 ps remain for the chip at the present figure.
 
@@ -154,7 +154,7 @@ Power
 The supply pins are the block's M9 straps, which run the full core height from y = 1.071 to 135.009
 um. M8 straps cross below them at 2.56 um pitch, 0.2 um wide, VDD and VSS interleaved.
 
-.. list-table:: Supply straps and drop, run r09
+.. list-table:: Supply straps and drop, run r10
    :header-rows: 1
 
    * - figure
@@ -245,7 +245,7 @@ reset.
 Test
 ----
 
-.. list-table:: Scan chains, run r09
+.. list-table:: Scan chains, run r10
    :header-rows: 1
 
    * - chains
@@ -267,7 +267,7 @@ input inverted. The 16 reset synchronizer flops and the eight SRAMs are not scan
 Throughput
 ----------
 
-.. list-table:: Sustained rates by traffic, bench runs of r09
+.. list-table:: Sustained rates by traffic, bench runs of r10
    :header-rows: 1
 
    * - traffic

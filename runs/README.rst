@@ -100,6 +100,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 9,260
+   * - r10
+     - release 1.0, clean checkout of ``be0ac7d``
+     - whole sign-off with ``--release``, SIGNOFF PASS, views checked
+     - +50.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 9,260
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r09
 (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
