@@ -225,11 +225,11 @@ Each reset pin is asynchronous at the pin and synchronized inside the block in b
        counters, the core end of the APB crossing
      - list and count memories (counts stale)
    * - ``apb_rst_n``
-     - 16 ``apb_clk`` cycles (160 ns)
+     - 16 ``apb_clk`` cycles (160 ns, 143 ``core_clk`` cycles)
      - APB registers and staging, both ends of the APB crossing
      - all traffic state
    * - both together
-     - 16 ``apb_clk`` cycles (160 ns)
+     - 16 ``apb_clk`` cycles (160 ns, 143 ``core_clk`` cycles)
      - both of the above
      - memories
 
