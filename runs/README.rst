@@ -109,6 +109,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 9,260
+   * - r11
+     - as r10
+     - DRC deck alone on fifteen further draws of windows
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r09
 (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
