@@ -11,8 +11,8 @@ The sign-off's DRC deck runs on a fifth of the die's 308 windows of about 10 um,
 
 The window files of the sixteen draws (r10's and the fifteen seeds') cover 198 distinct windows of
 308, read from the extent of the shapes in each window file. Of the 110 windows that no draw reached,
-60 lie mostly over the eight macros, which the deck takes as black boxes. The other 50, mostly along
-the west edge, the level-1 macro column and the south-east corner, were checked by the router alone,
+60 lie mostly over the eight macros, which the deck takes as black boxes. The other 50 were checked by
+the router alone,
 which reported no violation over the whole block. Draws were stopped at sixteen because each new one
 added fewer than five windows.
 
