@@ -21,10 +21,10 @@ endef
 FLOW_COMMON = flow/config.mk flow/scan_lib.tcl flow/padding.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/outline.tcl flow/floorplan_rules.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_COMMON) flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl
-GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl tools/trunk_layers.tcl
-ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
-FINAL_INPUTS = flow/config.mk flow/final_setup.tcl flow/final_timing.tcl
+CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/cell_report.tcl
+GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl flow/route_report.tcl flow/cell_report.tcl tools/trunk_layers.tcl
+ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl flow/eco_trunks.tcl flow/cell_report.tcl tools/trunk_layers.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
+FINAL_INPUTS = flow/config.mk flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin_table.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts grt route eco final views signoff pictures layout-picture check clean

@@ -69,11 +69,18 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_skew 30 -repair_clock_nets
 export HOLD_SLACK_MARGIN = 5
+# Hold repair after the tree and in the routed ECO may use the kit's hold cells, which the pattern
+# *xp* above bars from every other repair (run r12 has the trials). Free in the setup repair after
+# the tree, they became 1,348 setup buffers and 291 port buffers. Free in every stage, the hold that
+# the global-route repair reached did not survive extraction, and the ECO changed 256 cells. The
+# global-route stage sets the barred list again before its repair, so it adds buffers.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_report.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_setup.tcl

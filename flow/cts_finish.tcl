@@ -93,12 +93,21 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# scan chains in clock-leaf order
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
 # timing with the built tree
 # The constraints are read again so that port delays count from the mean clock arrival.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Setup is repaired first. Hold repair then may use the kit's hold cells, which the flow's pattern
+# for small cells bars from every other repair.
+repair_timing_helper -setup
+set hold_cells [expr {[info exists ::env(HOLD_REPAIR_CELLS)] ? $::env(HOLD_REPAIR_CELLS) : ""}]
+if {$hold_cells ne ""} { unset_dont_use $hold_cells }
+repair_timing_helper -hold
+if {$hold_cells ne ""} { set_dont_use $hold_cells }
 detailed_placement
 optimize_mirroring
 utl::info FLW 905 "Placement violations [check_placement -verbose]."
@@ -114,3 +123,6 @@ report_clock_latency -digits 2 >> $report
 report_design_area >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 2 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 2 >> $report
+
+source $::env(PROJECT_ROOT)/flow/cell_report.tcl
+cell_report $::env(REPORTS_DIR)/4_cells.txt cts

@@ -31,10 +31,17 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set before [format "before: setup %.2f, hold %.2f, slew and capacitance %d" $setup_slack $hold_slack $limits]
+
+# clock trunks that the router took off M6 and M7 away from their pins
+source $::env(TRUNK_LAYERS_TCL)
+source $::env(PROJECT_ROOT)/flow/eco_trunks.tcl
+set off_trunks [trunks_off_layers $trunks 1.0]
+
+set before [format "before: setup %.2f, hold %.2f, slew and capacitance %d, clock trunks off M6 and M7 %d" \
+    $setup_slack $hold_slack $limits [llength $off_trunks]]
 puts $before
 
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limits == 0} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limits == 0 && [llength $off_trunks] == 0} {
     set channel [open $report w]
     puts $channel $before
     puts $channel "no change"
@@ -61,7 +68,10 @@ if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$::env(ECO_REPAIR_ARGS)
 }
 if {$hold_slack < $hold_margin} {
+    set hold_cells [expr {[info exists ::env(HOLD_REPAIR_CELLS)] ? $::env(HOLD_REPAIR_CELLS) : ""}]
+    if {$hold_cells ne ""} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_REPAIR_ARGS)
+    if {$hold_cells ne ""} { set_dont_use $hold_cells }
 }
 
 # new, resized and moved cells
@@ -87,7 +97,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 utl::info FLW 906 "Placement violations [check_placement -verbose]."
 
-# wires of every net on a changed cell are routed anew
+# wires of every net on a changed cell, and of the clock trunks off their layers, are routed anew
 set nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -96,6 +106,7 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
+foreach net $off_trunks { dict set nets [$net getName] $net }
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -110,6 +121,8 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+source $::env(PROJECT_ROOT)/flow/cell_report.tcl
+cell_report $::env(REPORTS_DIR)/5_5_cells.txt eco
 
 # the final report times the extracted result
 set channel [open $report w]

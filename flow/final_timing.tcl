@@ -16,3 +16,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 3 -digits 2 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 2 >> $report
 report_clock_latency -digits 2 >> $report
+
+source $::env(PROJECT_ROOT)/flow/cell_report.tcl
+cell_report $::env(REPORTS_DIR)/6_cells.txt final

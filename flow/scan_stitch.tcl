@@ -3,15 +3,7 @@ source $::env(PROJECT_ROOT)/flow/scan_lib.tcl
 set block [ord::get_db_block]
 
 # scan flops by clock domain
-set domains [dict create core_clk {} apb_clk {}]
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set root [clock_root [$inst findITerm CLK]]
-    if {![dict exists $domains $root]} {
-        utl::error FLW 902 "scan flop [$inst getName] is clocked from '$root'"
-    }
-    dict lappend domains $root $inst
-}
+set domains [scan_domains $block]
 
 # location order
 # Flops are cut into columns of equal count from west to east. A chain climbs the west half of
@@ -36,30 +28,6 @@ proc split_columns {flops count} {
         lappend columns [column_order [lrange $by_x $first $last]]
     }
     return $columns
-}
-
-# flop that drives a data pin through buffers and inverters, or empty
-proc data_source {inst} {
-    set iterm [$inst findITerm D]
-    while {1} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        set driver [net_driver $net]
-        if {$driver eq ""} { return "" }
-        set source [$driver getInst]
-        if {[[$source getMaster] isSequential]} { return $source }
-        if {![is_buffer_or_inverter $source]} { return "" }
-        set iterm [$source findITerm A]
-        if {$iterm eq "NULL"} { return "" }
-    }
-}
-
-# a chain must not end on the first stage of a synchronizer, whose data comes from the other clock
-proc ends_on_synchronizer {chain domain} {
-    set source [data_source [lindex $chain end]]
-    if {$source eq "" || [[$source getMaster] isBlock]} { return 0 }
-    set source_root [clock_root [$source findITerm CLK]]
-    expr {$source_root ne "" && $source_root ne $domain}
 }
 
 set chains {}

@@ -23,6 +23,11 @@ name = "fakeram_256x128"
 [power]
 workload = "test=workload"
 
+# the project's own target for release 1.1: the hold repair on the scan paths recovers area
+[[goal]]
+figure = "cell_area_um2"
+max = 8800
+
 # resets and the APB request handshake
 
 [[crossing]]
