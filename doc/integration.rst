@@ -65,7 +65,7 @@ clock pin to every register and SRAM clock pin of the block, with the extracted 
 derate of the functional constraints (``make check-insertion``). Port budgets count from the mean
 arrival at the block's registers, as sign-off computes it without the derate.
 
-.. list-table:: Insertion delay of ``core_clk`` (ps), run r10
+.. list-table:: Insertion delay of ``core_clk`` (ps), run r13
    :header-rows: 1
 
    * - corner
@@ -73,25 +73,28 @@ arrival at the block's registers, as sign-off computes it without the derate.
      - SRAM clock pins, min / mean / max
      - mean arrival for port budgets
    * - SS
-     - 248.3 / 263.9 / 282.4
-     - 269.2 / 272.2 / 278.8
-     - 240.8
+     - 248.9 / 263.6 / 282.1
+     - 268.1 / 271.0 / 276.4
+     - 240.6
    * - TT
-     - 179.6 / 193.1 / 202.8
-     - 196.7 / 199.8 / 204.9
-     - 175.0
+     - 180.4 / 192.9 / 203.7
+     - 195.7 / 198.9 / 205.3
+     - 174.8
    * - FF
-     - 142.7 / 153.4 / 163.0
-     - 154.9 / 159.1 / 164.6
+     - 141.9 / 153.3 / 163.9
+     - 154.1 / 158.4 / 165.1
      - 138.8
 
-``apb_clk`` reaches its 428 registers in 100.7 to 111.3 ps at SS (mean arrival 95.5 ps), 72.4 to 84.8 ps
-at TT (70.5 ps) and 56.9 to 70.1 ps at FF (57.5 ps). Every insertion delay is below the 350 ps limit, so
-a slice balances with its neighbours and with the egress queue manager.
+``apb_clk`` reaches its 428 registers in 105.9 to 109.2 ps at SS (mean arrival 97.3 ps), 76.2 to 80.3 ps
+at TT (70.2 ps) and 59.7 to 64.4 ps at FF (56.0 ps). Every insertion delay is below the 350 ps limit, so
+a slice balances with its neighbours and with the egress queue manager. Release 1.0 (run r10) had the
+same tree; its routed maxima were 282.4, 204.9 and 164.6 ps, and its mean arrivals 240.8, 175.0 and
+138.8 ps for ``core_clk``.
 
-The worst hold slack of the block alone is +8.0 ps at FF (run r10). Flat chip-level timing of a block
-has read 4 to 6 ps worse than the block alone, so the block keeps at least 6 ps of hold slack at FF, and
-about 2 ps remain for the chip at the present figure.
+The worst hold slack of the block alone is +8.4 ps at FF (run r13; +8.0 ps in release 1.0). Flat
+chip-level timing of a block has read 4 to 6 ps worse than the block alone, so the block keeps at least
+6 ps of hold slack at FF, and about 2 ps remain for the chip at the present figure. The flow repairs
+hold to a margin of 5 ps on estimated wires and 8 ps on the extracted layout.
 
 Ports
 -----
@@ -154,7 +157,7 @@ Power
 The supply pins are the block's M9 straps, which run the full core height from y = 1.071 to 135.009
 um. M8 straps cross below them at 2.56 um pitch, 0.2 um wide, VDD and VSS interleaved.
 
-.. list-table:: Supply straps and drop, run r10
+.. list-table:: Supply straps and drop, run r13
    :header-rows: 1
 
    * - figure
@@ -164,7 +167,8 @@ um. M8 straps cross below them at 2.56 um pitch, 0.2 um wide, VDD and VSS interl
    * - first strap centres (from the block's origin)
      - VSS at x = 9.200 um, VDD at x = 12.400 um
    * - power at the workload, TT
-     - 48.6 mW, of which 39.3 mW in the macros (estimate: typical-only SRAM views)
+     - 48.5 mW, of which 39.3 mW in the macros (estimate: typical-only SRAM views; 48.6 mW in
+       release 1.0)
    * - static IR drop, fed at every M9 strap
      - 0.94% of VDD, 0.87% of VSS
    * - drop left for the chip's grid
@@ -245,7 +249,7 @@ reset.
 Test
 ----
 
-.. list-table:: Scan chains, run r10
+.. list-table:: Scan chains, run r13
    :header-rows: 1
 
    * - chains
@@ -263,6 +267,15 @@ and also drives the test enable of every clock gate, so the gated registers shif
 at 0 in functional operation, where the chains' ports are not timed against functional data. The kit's
 scan flop has an inverting output only, so every stage inverts and a chain of odd length delivers its
 input inverted. The 16 reset synchronizer flops and the eight SRAMs are not scanned.
+
+From release 1.1 the chains are stitched after the clock tree in clock-leaf order: the flops on one
+leaf of the tree follow each other, so a chain leaves each leaf once but where it is cut between two
+chains (604 leaf runs over 598 leaves). Chain 0 to 6 cover the ``core_clk`` flops in seven columns
+from west to east, each climbing its column's west half and coming back down the east half. The order
+of flops differs from release 1.0, so test patterns are generated from the final netlist of the
+release in use. Chains 0 to 2 lie west of the scan pins, in columns that hold the south-edge SRAMs,
+and start and end between 37 and 87 um north of the south edge (15 to 88 um in release 1.0); chains 3
+to 7 start and end within 25 um of it.
 
 Throughput
 ----------

@@ -261,33 +261,118 @@ queues the first synthesis gave 49,503 cells and placement 60,494 instances (run
 is set to 48, the allowed value nearest the specification's 50,000 (run r02).
 
 The specification's 50,000 instances is an estimate, and the block is larger once placed. At 48 queues
-it has 44,986 synthesized cells and 53,898 placed instances before the clock tree (run r02), and 59,466
-instances at sign-off (run r09), not counting 5,153 tap cells and the filler. The present flow places
-49,792 instances and the 5,153 taps before the clock tree (run r09).
+it has 44,986 synthesized cells and 53,898 placed instances before the clock tree (run r02). The
+present flow places 49,792 instances and the 5,153 taps before the clock tree (runs r09 and r13).
+Release 1.0 had 59,466 instances at sign-off (run r09) and release 1.1 has 51,308 (run r13), not
+counting the 5,153 tap cells and the filler.
 
-.. list-table:: Instances at sign-off, run r09
+.. list-table:: Instances at sign-off
    :header-rows: 1
 
    * - kind
-     - instances
+     - release 1.0, run r09
+     - release 1.1, run r13
    * - logic cells (synthesized cells and the gates that setup repair remapped in their place)
-     - 45,749
-   * - hold buffers
+     - 45,749 (2,392 remapped)
+     - 45,800 (1,993 remapped)
+   * - hold buffers and hold cells
      - 9,291
+     - 1,124
    * - setup repair buffers
      - 3,284
+     - 3,242
    * - clock tree buffers
+     - 757
      - 757
    * - port buffers
      - 370
+     - 370
    * - tie cells
+     - 15
      - 15
    * - in all
      - 59,466
+     - 51,308
 
-Hold buffers cost the most. The scan swap and the padding add area but no instances: the scan flops
-take 863.3 um2 more than the plain flops, and every cell with six or more signal pins keeps one site
-free on each side.
+In release 1.0 the hold buffers cost the most, and most of them sat on the scan chains; the next
+section gives how release 1.1 removed them. The scan swap and the padding add area but no instances:
+the scan flops take 863.3 um2 more than the plain flops, and every cell with six or more signal pins
+keeps one site free on each side.
+
+Scan chain order and hold repair
+--------------------------------
+
+Release 1.0 spent 9,291 of its 59,466 instances on hold buffers, and 7,923 of them lay between one
+scan flop's output and the next flop's scan input (run r10, counted by walking back from every scan
+input through buffers). The chains were stitched by location after global placement, before the
+clock tree existed, so most neighbours in a chain hung on different leaves of the tree. A link within
+one leaf shares the whole clock path and needs no buffer; a link between two leaves meets their skew
+and the derate of the clock paths that the two flops do not share, and took about one buffer each.
+
+From release 1.1 the chains are stitched twice. The first stitch, by location after global placement,
+stays, so that the placed netlist has its chains for the checks that run on it. After the clock tree
+is built and before timing repair, ``flow/scan_restitch.tcl`` takes every scan input off its net,
+removes the buffers that then drive nothing, and stitches the chains again:
+
+- within each clock domain the flops are grouped by the net on their clock pin, the output of a leaf
+  buffer or a clock gate;
+- the groups are sorted by the x of their centre and cut into columns of equal flop count, seven in
+  ``core_clk`` and one in ``apb_clk``, so that core chains differ by at most one flop; a group at a cut
+  is split by the x of its flops;
+- in a column, the groups of the west half climb from the south edge by the y of their centre and
+  those of the east half come back down, so that a chain starts and ends as far south as the column's
+  flops allow; inside a group the flops follow the nearest neighbour, and the last group ends on its
+  southmost flop;
+- a chain that would end on a synchronizer's first stage ends on another flop of its last group.
+
+A chain thus leaves each leaf once, but where a column cut splits a group. The chain report of the
+clock tree stage (``4_scan_chains.txt``) gives each chain's length, ends, leaf runs and the count of
+links within and between leaves. The scan shift check and the sign-off's equivalence check read the
+final netlist and follow the new order unchanged.
+
+Hold repair after the tree may use the kit's hold cells ``HB1xp67`` to ``HB4xp67``, which the flow's
+pattern for small cells (``*xp*``) bars from every other repair. Setup is repaired first with them
+barred, then hold with them free, and the routed ECO may use them too. The global-route stage sets the
+barred list again before its own repair and adds buffers. The trials of run r12 decided this: the hold
+cells placed, found pin access and routed without a router violation in every trial, and after the
+tree 741 of them did the work of 1,583 buffers; free in the setup repair too, they became small setup
+buffers and port buffers; free at global route, the hold reached there did not survive extraction.
+The hold margin stays as before: 5 ps in the flow's repairs and 8 ps in the ECO on the extracted
+layout. The ECO also routes again any clock trunk net that the router took off M6 and M7 away from its
+pins.
+
+.. list-table:: Targets of release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r10)
+     - target
+     - release 1.1 (r13)
+   * - hold buffers and cells in all
+     - 9,291
+     - at most 3,000
+     - 1,124
+   * - of them on scan inputs
+     - 7,923
+     - at most 1,000
+     - 452
+   * - instances without taps and filler
+     - 59,466
+     - at most 53,500
+     - 51,308
+   * - ``cell_area_um2`` (a goal of the sign-off configuration)
+     - 9,259.6
+     - at most 8,800
+     - 8,589.4
+   * - worst slacks: setup SS, hold SS and FF, shift setup SS
+     - +50.2, +26.0, +8.0, +131.1 ps
+     - every slack at least 0, hold at FF at least 6 ps
+     - +35.3, +23.7, +8.4, +113.8 ps
+
+The chain order does not touch the two setup paths that bound the block (the debit into the credit
+ledger's outstanding counts, and the APB request payload into ``u_apb_regs.ack_rdata`` under its
+crossing bound); between the trials of r12 their slacks ranged over 31 ps and 12 ps with the repairs around
+them.
 
 Floorplan
 ---------

@@ -119,5 +119,24 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - -
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r09
+   * - r12
+     - as r10; chains in clock-leaf order after the tree, trials of the hold repair cells
+     - whole sign-off on four trials (record fails on the area, as intended)
+     - +35.3 to +66.0
+     - 0
+     - +7.9 to +11.4
+     - 0
+     - 0
+     - 8,589 to 8,652
+   * - r13
+     - as r10; chains in clock-leaf order, hold cells, clean checkout of ``9331c39``
+     - whole sign-off with ``--record``, SIGNOFF PASS, views checked
+     - +35.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,589
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r13
 (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
