@@ -137,6 +137,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 8,589
+   * - r14
+     - release 1.1, clean checkout of ``c3b7dba``
+     - whole sign-off with ``--release``, SIGNOFF PASS, views checked
+     - +35.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,589
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r13
 (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
