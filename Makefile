@@ -4,6 +4,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 KEYS = $(BUILD_DIR)/keys
 
 include tools/*.mk
+include checks/spares.mk
 
 # stage keys
 # A stage runs again only when the content of its inputs or the key of the stage before it
@@ -20,14 +21,14 @@ endef
 
 FLOW_COMMON = flow/config.mk flow/scan_lib.tcl flow/padding.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/outline.tcl flow/floorplan_rules.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_COMMON) flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS = $(FLOW_COMMON) flow/place_start.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/cell_report.tcl
 CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/cell_report.tcl
 GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl flow/route_report.tcl flow/cell_report.tcl tools/trunk_layers.tcl
 ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl flow/eco_trunks.tcl flow/cell_report.tcl tools/trunk_layers.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
 FINAL_INPUTS = flow/config.mk flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
-VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin_table.py constraints/func.sdc constraints/shift.sdc
+VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin_table.py flow/spare_table.py constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place cts grt route eco final views signoff pictures layout-picture check clean
+.PHONY: synth floorplan place cts grt route eco final views signoff pictures layout-picture spare-picture check clean
 
 synth:
 	$(call stage,synth,none,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,$(synth_command))
@@ -58,7 +59,7 @@ views: final
 
 # sign-off and the own checks on the default build folder, which the sign-off configuration reads
 SIGNOFF_OUT ?= build/signoff/perham_repl
-OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views
+OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views check-spares
 signoff: views
 	@status=0; \
 	signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -71,6 +72,10 @@ signoff: views
 PYTHON_EXE ?= python3
 layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD_DIR)/final/perham_repl.def doc/layout.png
+
+# the final block with its spare groups marked
+spare-picture:
+	$(PYTHON_EXE) flow/spare_picture.py $(BUILD_DIR)/final/perham_repl.def doc/spares.png
 
 # pictures of one stage
 PICTURE_STAGE ?= 3_place
@@ -86,6 +91,7 @@ check: place
 	python3 checks/floorplan_check.py --config flow/config.mk \
 		--floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def \
 		--outline $(LAYOUT_REPORTS)/outline.txt --chains $(LAYOUT_REPORTS)/scan_chains.txt
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(LAYOUT_RESULTS)/3_place.def
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -9,6 +9,7 @@ ROW_HEIGHT = 0.27
 HALO = 2.0
 CHANNEL = (16.0, 20.0)
 EAST_STRIP = 26.0
+SPARE_PREFIX = "spare_"
 
 # plan orientations in DEF terms: MY is FN, R180 is S, MX is FS
 ORIENTATIONS = {
@@ -261,7 +262,10 @@ def main():
         if "QN" not in through_buffers(placed, pins_of, placed["pins"].get(scan_out, (None, None, None))[2], "Y", "A"):
             fail("%s is driven by no flop" % scan_out)
     scan_flops = sum(int(chain[3]) for chain in chains)
-    masters = [master for master, _ in placed["components"].values()]
+    # spare flops stay off the chains
+    masters = [master for name, (master, _) in placed["components"].items() if not name.startswith(SPARE_PREFIX)]
+    spare_flops = sum(1 for name, (master, _) in placed["components"].items()
+                      if name.startswith(SPARE_PREFIX) and master.startswith("SDF"))
     swapped = sum(1 for master in masters if master.startswith("SDF"))
     plain = sum(1 for master in masters if re.match(r"^DFF", master))
     if scan_flops != swapped:
@@ -269,8 +273,8 @@ def main():
     if plain != 16:
         fail("%d flops are outside the chains, the plan has the 16 reset synchronizer flops" % plain)
 
-    print("utilization %.2f%%, core %.2f x %.2f um, %d macros, %d chains of %d flops" %
-          (utilization, core_width, core_height, len(macros), len(chains), scan_flops))
+    print("utilization %.2f%%, core %.2f x %.2f um, %d macros, %d chains of %d flops, %d spare flops left out" %
+          (utilization, core_width, core_height, len(macros), len(chains), scan_flops, spare_flops))
     if failures:
         for message in failures[:40]:
             print("FAIL: " + message)

@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 CHAINS = 8
+SPARE_PREFIX = "spare_"
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.\s*(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -113,6 +114,15 @@ def main():
         else:
             plusargs.append(f"+chain{index}={len(flops)}:{polarity}")
             print(f"  chain {index}: {len(flops)} flops, polarity {polarity}, first {flops[-1] if flops else '-'}")
+
+    # every scan flop but the spares is on a chain
+    scan_cells = [name for name, (master, _) in netlist.cells.items() if master.startswith("SDF")]
+    spares = sum(1 for name in scan_cells if name.lstrip("\\").startswith(SPARE_PREFIX))
+    chained = sum(len(netlist.trace(index)[0]) for index in range(CHAINS))
+    if chained != len(scan_cells) - spares:
+        structural_faults += 1
+        print(f"  chains hold {chained} flops, the netlist has {len(scan_cells) - spares} scan flops besides spares")
+    print(f"  {spares} spare flops left out of the chains")
 
     # the kit's models name only RVT cells, so a copy of the netlist is simulated as RVT
     # (every flavour of a cell has the same function)

@@ -1,6 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/scan_lib.tcl
 
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # net at the root of a clock net, through buffers and inverters only
 proc clock_source_net {net} {

@@ -15,3 +15,6 @@ report_tns -digits 2 >> $report
 report_worst_slack -min -digits 2 >> $report
 report_design_area >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 2 >> $report
+
+source $::env(PROJECT_ROOT)/flow/cell_report.tcl
+cell_report $::env(REPORTS_DIR)/3_cells.txt place

@@ -39,8 +39,10 @@ foreach {mode sdc} $::env(GATE_MODES) {
 # unconstrained endpoints, missing delays, unclocked registers and loops
 # An endpoint counts as unconstrained only when no mode constrains it: the first flop of each
 # chain takes scan_in, which the functional mode leaves out by a false path and the shift mode
-# times. Every other warning of check_setup is a fault in its own mode.
+# times. Every other warning of check_setup is a fault in its own mode. The tied inputs of the
+# spare flops are no endpoints of the design and are left out.
 set unconstrained {}
+set spare_endpoints 0
 foreach mode $modes {
     set_mode $mode
     puts "check_setup $mode"
@@ -49,6 +51,7 @@ foreach mode $modes {
     set messages [utl::teeStringEnd]
     set in_list 0
     set endpoints {}
+    set spares 0
     foreach line [split $messages \n] {
         if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?} $line]} {
             set in_list 1
@@ -56,12 +59,17 @@ foreach mode $modes {
             set in_list 0
             fault "$mode: $line"
         } elseif {$in_list && [regexp {^\s+(\S+)$} $line -> pin]} {
-            lappend endpoints $pin
+            if {[string match spare_* $pin]} {
+                incr spares
+            } else {
+                lappend endpoints $pin
+            }
         } elseif {[string trim $line] ne ""} {
             set in_list 0
         }
     }
-    if {!$clean && [llength $endpoints] == 0} { fault "$mode: check_setup warns, see above" }
+    if {!$clean && [llength $endpoints] == 0 && $spares == 0} { fault "$mode: check_setup warns, see above" }
+    set spare_endpoints [expr {max($spare_endpoints, $spares)}]
     dict set unconstrained $mode $endpoints
 }
 set first [lindex $modes 0]
@@ -75,6 +83,7 @@ foreach pin [dict get $unconstrained $first] {
 foreach mode $modes {
     puts "unconstrained in $mode alone: [llength [dict get $unconstrained $mode]]"
 }
+puts "unconstrained spare flop pins left out: $spare_endpoints"
 
 # cell placement
 if {[catch {check_placement -verbose} message]} { fault "placement: $message" }

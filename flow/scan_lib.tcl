@@ -120,15 +120,23 @@ proc ends_on_synchronizer {chain domain} {
 }
 
 # scan flops by clock domain; a scan flop clocked from elsewhere stops the flow
+# Spare flops stay off the chains.
 proc scan_domains {block} {
     set domains [dict create core_clk {} apb_clk {}]
+    set spares 0
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         set root [clock_root [$inst findITerm CLK]]
         if {![dict exists $domains $root]} {
             utl::error FLW 902 "scan flop [$inst getName] is clocked from '$root'"
         }
         dict lappend domains $root $inst
     }
+    set ::spare_flops $spares
+    puts "scan flops: $spares spare flops left out of the chains"
     return $domains
 }

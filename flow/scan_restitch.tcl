@@ -260,5 +260,6 @@ foreach entry $chains {
 }
 set distinct [llength [lsort -unique [dict values $::scan_leaf_of]]]
 puts $report "links same_leaf $same_leaf between_leaves $between_leaves leaves $distinct"
+puts $report "spare_flops $::spare_flops left out of the chains"
 close $report
 puts "scan restitch: $same_leaf links within a leaf, $between_leaves between leaves, $distinct leaves"

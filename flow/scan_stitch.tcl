@@ -81,4 +81,5 @@ foreach entry $chains {
     puts "scan chain $index: $domain, [llength $chain] flops"
     incr index
 }
+puts $report "spare_flops $::spare_flops left out of the chains"
 close $report
