@@ -5,7 +5,8 @@ PICTURE_TOOL := $(shell command -v openroad)
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/perham_repl.v
 LAYOUT_WORK = $(BUILD_DIR)/layout
-LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/perham_repl/base
+FLOW_VARIANT = base
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/perham_repl/$(FLOW_VARIANT)
 
 # synthesis at the slow corner
 synth_command = mkdir -p $(SYNTH_DIR) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -17,6 +18,7 @@ synth_command = mkdir -p $(SYNTH_DIR) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asa
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
@@ -51,6 +53,32 @@ final_command = $(LAYOUT_MAKE) do-finish do-gds \
 	&& cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/perham_repl.v \
 	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/perham_repl.sdc
 
+# metal-only change of release 1.2.1 on the final release 1.2 layout, as a variant of its own
+# The change starts from the final database and writes the variant's fill stage, which the final
+# report and the GDS merge then take as for any layout.
+ECO1_VARIANT = eco1
+ECO1_RESULTS = $(LAYOUT_WORK)/results/asap7/perham_repl/$(ECO1_VARIANT)
+ECO1_REPORTS = $(LAYOUT_WORK)/reports/asap7/perham_repl/$(ECO1_VARIANT)
+ECO1_LOGS = $(LAYOUT_WORK)/logs/asap7/perham_repl/$(ECO1_VARIANT)
+BASE_REPORTS = $(LAYOUT_WORK)/reports/asap7/perham_repl/base
+ECO1_FINAL_DIR = $(ECO_BUILD)/final
+eco1_command = rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
+	&& mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
+	&& cp $(LAYOUT_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_base.odb \
+	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_base.sdc \
+	&& cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc \
+	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc \
+	&& cp $(BASE_REPORTS)/spares_plan.txt $(ECO1_REPORTS)/spares_plan.txt \
+	&& $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/error_counters.tcl \
+		RUN_LOG_NAME_STEM=6_0_error_counters > $(LAYOUT_WORK)/eco1.log 2>&1 \
+	&& test -s $(ECO1_RESULTS)/6_1_fill.odb \
+	&& $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO1_VARIANT) do-6_final.sdc do-6_report do-gds \
+	&& mkdir -p $(ECO1_FINAL_DIR) \
+	&& cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL_DIR)/perham_repl.def \
+	&& cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/perham_repl.gds \
+	&& cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL_DIR)/perham_repl.v \
+	&& cp $(ECO1_RESULTS)/6_final.sdc $(ECO1_FINAL_DIR)/perham_repl.sdc
+
 # DEF for pictures and checks; openroad cannot read the layout tool's database
 def_command = $(LAYOUT_TOOL) -exit -no_init flow/write_def.tcl
 picture_command = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init flow/picture.tcl
@@ -83,6 +111,7 @@ views_command = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
 	&& test -s $(VIEWS_DIR)/perham_repl.lef \
 	&& cp $(FINAL_DIR)/perham_repl.gds $(VIEWS_DIR)/perham_repl.gds \
 	&& python3 flow/pin_table.py $(FINAL_DIR)/perham_repl.def $(VIEWS_DIR)/perham_repl_pins.csv \
+	&& python3 flow/spare_table.py $(FINAL_DIR)/perham_repl.def $(VIEWS_DIR)/perham_repl_spares.csv \
 	&& cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/perham_repl.v \
 	&& cp constraints/func.sdc $(VIEWS_DIR)/perham_repl_func.sdc \
 	&& cp constraints/shift.sdc $(VIEWS_DIR)/perham_repl_shift.sdc
