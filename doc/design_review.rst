@@ -135,3 +135,22 @@ layout run that covers it.
        are an open item of the plan. The port's minimum-size packet rate, two one-copy descriptors in
        every three cycles, is held to 99.9% of offered.
      - ``stress`` (the miss, reported), ``line_rate`` (the line rate, bound)
+   * - R18
+     - The chain stitch collects every scan flop: a spare flop with an open clock stops it, one on
+       ``core_clk`` joins a chain with its scan enable tied low and breaks shift, and the floorplan
+       check counts more scan flops than the chains hold. The tied pins read as unconstrained
+       endpoints, and a clock joined after the tree can land behind a clock gate.
+     - high
+     - Every spare carries the prefix ``spare_``, which both stitches, the chain count, the scan shift
+       check and the endpoint gate leave out, each saying how many. Spare flops are joined to
+       ``core_clk`` before the tree is built.
+     - CI's placement stage, placed gate and floorplan check with the spares in; the scan shift check on
+       release 1.2 (r15, r16)
+   * - R22
+     - At 1.5 to 2% of cell area with a tie cell for every spare input, the spares reach 53,212 to
+       53,772 instances against 53,500 and 8,761 of the 8,800 um2 goal, and added at the floorplan they
+       lift its utilization out of its band.
+     - high
+     - Groups of 11 instances with one shared tie-high and tie-low cell, about 1% of cell area, placed
+       after the floorplan's utilization is measured.
+     - the spare report and the instance count at sign-off (r15)

@@ -44,6 +44,10 @@ committed sources in one command.
      - ``perham_repl_SS.lib``, ``perham_repl_FF.lib``
      - timing models, each written in a session with that corner alone and from constraints without
        the driving cells
+   * - spare table
+     - ``perham_repl_spares.csv``
+     - every spare cell with its group, cell, place in um, orientation, whether it is free, used or a
+       tie cell, and the net on each pin
    * - rule-check report
      - output of ``make check-rules``
      - the three manufacturability counts on the routed block
@@ -56,6 +60,26 @@ The views check applies the block constraints' 5% cell derate to the model's cel
 chip must derate the block's cell in the same way. Without it the SS model read ``desc_ready`` 33 ps
 optimistic for setup and 18 ps pessimistic for hold. The models count from the clock pin, not from the
 mean arrival at the registers, and the shift mode has no model.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers hold 86 groups of spare cells, fixed, on a grid of about 16.5 um by
+16.7 um over the standard-cell area and in the channels between the macros, so that no logic cell lies
+more than 20 um from a group. Each group holds two inverters (``INVx1``, ``INVx2``), ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI21x1``, ``XOR2x2``, ``BUFx2`` and a scan flop ``SDFHx1``, all LVT,
+with a tie-high and a tie-low cell whose nets ``spare_gNN_hi`` and ``spare_gNN_lo`` hold every input
+of the group. The inputs sit at the value that lets the gate pass its other inputs (NAND2 and the
+AOI22's A pair high, the AOI22's B pair, NOR2, XOR2, the OAI21's A pair, the buffer and the inverters
+low, the OAI21's B high). Every output is open until a change uses it.
+
+A change in metal finds its spares in the spare table of the views, by group and place, and takes the
+free ones nearest the logic that it changes. It moves an input from its tie net to a signal net, joins
+the output to a new net, and routes only the nets whose pins changed. The cells stay where they are and
+need no new base layers. The spare flop's clock pin is already on an ungated leaf of the ``core_clk``
+tree, so a flop that a change uses keeps its leaf, its scan input and scan enable stay tied low, and
+the flop stays off the scan chains. A spare flop in use is therefore not scanned, and the chip's test
+patterns must treat it as uncontrolled.
 
 Clock
 -----

@@ -374,6 +374,126 @@ ledger's outstanding counts, and the APB request payload into ``u_apb_regs.ack_r
 crossing bound); between the trials of r12 their slacks ranged over 31 ps and 12 ps with the repairs around
 them.
 
+Spare cells
+-----------
+
+The block is placed 16 times, so a fault found after the base layers are fixed must be mended in
+metal. From release 1.2 the base layers carry spare cells for such a change.
+
+``flow/spares.tcl`` places them at the start of placement, after the floorplan stage has measured the
+starting utilization and before global placement, so the placer packs the logic around them and the
+floorplan's utilization band is unchanged. A grid of 13 x 8 points, 16.48 um by 16.74 um apart, covers
+the core. A point inside a macro halo is skipped, and every other point gets a group at the free place
+nearest to it, within half a step. A group takes two rows, and it keeps off the first 4 um of the east
+edge, where the port cells of the copy and credit interfaces sit, and off the columns of the M5
+straps, whose via stacks reach down to the M2 rails. The channels between macros would then lie far
+from any group, because their grid points fall inside the macros. Points of the rows are therefore
+sampled every micron on every fourth row, and a group is added at the sample farthest from any group
+until every sample lies within 19 um (Manhattan) of one. Release 1.2 has 69 grid groups and 17 added
+ones.
+
+.. list-table:: One spare group (all LVT)
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs tied
+   * - ``spare_gNN_inv1``, ``spare_gNN_inv2``
+     - ``INVx1``, ``INVx2``
+     - low
+   * - ``spare_gNN_nand2``
+     - ``NAND2x1``
+     - high
+   * - ``spare_gNN_nor2``
+     - ``NOR2x1``
+     - low
+   * - ``spare_gNN_aoi22``
+     - ``AOI22x1``
+     - A1, A2 high, B1, B2 low
+   * - ``spare_gNN_oai21``
+     - ``OAI21x1``
+     - A1, A2 low, B high
+   * - ``spare_gNN_xor2``
+     - ``XOR2x2``
+     - low
+   * - ``spare_gNN_buf``
+     - ``BUFx2``
+     - low
+   * - ``spare_gNN_flop``
+     - ``SDFHx1``
+     - D, SI, SE low, CLK on ``core_clk``
+   * - ``spare_gNN_tiehi``, ``spare_gNN_tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - drive the group's tie nets ``spare_gNN_hi`` and ``spare_gNN_lo``
+
+A group is 11 instances and 1.225 um2. The mix follows from the changes a control fault needs. Such a
+fix adds or removes a term of a next state or an enable, which is an AND-OR with inverted inputs:
+NAND2, AOI22, OAI21 and the inverters build it in two levels, NOR2 and XOR2 serve changes of
+polarity and compares, the buffer mends hold or a long net, and the flop adds a state bit. The sizes
+are the smallest that the flow's repairs use (the kit's ``xp`` sizes are barred from repair), and
+``XOR2x2`` is smaller than ``XOR2x1`` in the kit. Every tied input sits at the value that lets the
+gate pass its other inputs, so a change rewires only the inputs it uses and leaves the rest on their
+ties. An AOI22 with its B pair left low is a NAND2 of its A pair, and an OAI21 with one A input left
+low is a NAND2 of the other and B. No spare cell has six signal pins, so the padding rule gives them no
+free site.
+
+The spare flop's clock pin is joined to ``core_clk`` before the clock tree is built, so the tree gives
+it a leaf that no clock gate lies behind, and a change that uses it needs no clock-tree edit. Every
+spare is fixed and dont-touch, and so are the tie nets. The tree builder stops on a dont-touch sink,
+so the clock tree stage frees the spare flops while the tree is built and marks them again before its
+repair. The spare flops stay off the chains: both chain stitches, the chain count of the floorplan
+check, the scan shift check and the unconstrained-endpoint gate leave out the ``spare_`` prefix, and
+each says how many cells it left out. The cell report of every stage from placement on
+(``3_cells.txt`` to ``6_cells.txt``) counts the spares by cell and stops the flow if one is missing,
+of another cell, unfixed or no longer dont-touch.
+
+``make check-spares`` reports the spares of the final layout (``build/flow/checks/spares.txt``):
+count and area of each cell, their share of the cell area, and the largest distance from a logic cell
+to the nearest group and to the nearest spare of each cell. It fails if a planned group is missing,
+incomplete or out of its planned place, or if a logic cell lies more than 20 um from a group.
+``make check`` runs it on the placed layout too, so CI holds the grid, and ``make test-spares``
+shows that it fails on a layout without one group.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r13)
+     - target
+     - release 1.2 (r15)
+   * - worst slacks: setup SS, shift setup SS
+     - +35.3, +113.8 ps
+     - at least 0
+     - +55.7, +113.1 ps
+   * - hold SS and FF
+     - +23.7, +8.4 ps
+     - at least 0, FF at least 6 ps
+     - +29.4, +10.9 ps
+   * - clock insertion, maximum at SS, TT and FF
+     - 282.1, 205.3, 165.1 ps
+     - at most 350 ps and within 5 ps of release 1.1
+     - 292.3, 212.9, 169.0 ps (SS and TT missed)
+   * - instances without taps and filler, spares included
+     - 51,308
+     - at most 53,500
+     - 52,807
+   * - ``cell_area_um2``
+     - 8,589.4
+     - at most 8,800
+     - 8,739.6
+   * - spare groups, area share, largest distance from a logic cell to a group
+     - none
+     - about 70, about 1%, at most 20 um
+     - 86, 1.21%, 18.85 um
+
+The spare flops cost the clock tree one level at the root: with their clock pins open the tree builder
+gave 254.2 to 271.8 ps before routing, as in release 1.1, and with them 263.8 to 281.9 ps. Three
+attempts did not bring the routed maxima within 5 ps of release 1.1 (``tools/README.rst`` and run r15
+give the figures): the 14 spare flops farthest from any register, or the 17 of the added groups, left
+off the tree saved at most 2 ps before routing; a longer distance between tree buffers changed nothing;
+larger sink clusters kept the tree's latency but saved only 1 to 3 ps after routing, for 208 to 435
+more hold buffers. The miss is listed in ``signoff/pending``.
+
 Floorplan
 ---------
 

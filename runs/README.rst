@@ -146,6 +146,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 8,589
+   * - r15
+     - as r10; 86 spare groups before global placement, clean checkout of ``374db16``
+     - whole sign-off with ``--record``, SIGNOFF PASS, views and spares checked
+     - +55.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,740
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r13
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r15
 (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.

@@ -10,16 +10,16 @@ perham_repl,bench_dec_rate_pct,99.98
 perham_repl,bench_dec_rate_stress_pct,80.72
 perham_repl,bench_first_copy_latency_cycles,6
 perham_repl,bench_free_latency_cycles,5
-perham_repl,cell_area_um2,8589.38
+perham_repl,cell_area_um2,8739.6
 perham_repl,core_area_um2,28688.1
 perham_repl,die_area_um2,29444.7
 perham_repl,excepted_endpoints,7436
 perham_repl,exceptions,16
-perham_repl,hold_slack_ns,0.008444
+perham_repl,hold_slack_ns,0.010858
 perham_repl,max_delays_ns,4.1198
 perham_repl,period_ns,1.1198
-perham_repl,power_mw,48.477
-perham_repl,setup_slack_ns,0.035334
+perham_repl,power_mw,48.7754
+perham_repl,setup_slack_ns,0.05569
 perham_repl,synth_cells,44986
 perham_repl,timed_endpoints,49484
-perham_repl,wire_length_um,402711
+perham_repl,wire_length_um,408817
