@@ -66,6 +66,7 @@ eco1_command = rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
 	&& mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
 	&& cp $(LAYOUT_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_base.odb \
 	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_base.sdc \
+	&& cp $(LAYOUT_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_0_base.spef \
 	&& cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc \
 	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc \
 	&& cp $(BASE_REPORTS)/spares_plan.txt $(ECO1_REPORTS)/spares_plan.txt \
