@@ -5,6 +5,7 @@ KEYS = $(BUILD_DIR)/keys
 
 include tools/*.mk
 include checks/spares.mk
+include eco/eco.mk
 
 # stage keys
 # A stage runs again only when the content of its inputs or the key of the stage before it
@@ -60,12 +61,65 @@ views: final
 # sign-off and the own checks on the default build folder, which the sign-off configuration reads
 SIGNOFF_OUT ?= build/signoff/perham_repl
 OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views check-spares
-signoff: views
+# Release 1.2.1 is signed off with the release 1.2 layout that it changes.
+signoff: views eco-views eco-synth
 	@status=0; \
 	signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done; \
+	$(eco_signoff_run) \
+	exit $$status
+
+# release 1.2.1: the error counters changed in metal on the release 1.2 layout
+# The patched RTL is synthesised for the equivalence checks only. The layout change is a script on
+# the final database, and its views are built as for the release 1.2 layout.
+ECO_BUILD = $(ECO_DIR)
+ECO1_INPUTS = eco/error_counters.tcl flow/scan_lib.tcl flow/eco_trunks.tcl tools/trunk_layers.tcl \
+	flow/cell_report.tcl flow/final_setup.tcl flow/final_timing.tcl
+ECO_SIGNOFF_OUT ?= build/signoff/perham_repl_eco1
+ECO_VARIABLES = BUILD_DIR=$(ECO_BUILD) LAYOUT_WORK=$(abspath $(BUILD_DIR))/layout FLOW_VARIANT=eco1
+.PHONY: eco-synth eco-layout eco-views eco-views-run eco-signoff
+
+eco-synth: eco-sources
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+
+eco-layout: final
+	$(call stage,eco1,final,$(ECO1_INPUTS),$(eco1_command))
+
+eco-views: eco-layout
+	$(call stage,eco1_views,eco1,$(VIEWS_INPUTS),$(MAKE) --no-print-directory eco-views-run $(ECO_VARIABLES))
+
+eco-views-run:
+	$(views_command)
+
+ECO_CHECK_VARIABLES = $(ECO_VARIABLES) SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	XPROP_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+eco_signoff_run = signoff run signoff/perham_repl_eco1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(ECO_CHECK_VARIABLES) || status=1; \
+	done;
+eco-signoff: eco-views eco-synth
+	@status=0; $(eco_signoff_run) exit $$status
+
+# the cases that show the change once: the clearing-cycle case fails on the release RTL and netlist
+# and passes on the patched RTL and the changed netlist, and the release configuration's equivalence
+# check fails on the changed layout
+ECO_RELEASE_CONFIG = $(ECO_BUILD)/perham_repl_on_eco1.toml
+eco-cases: eco-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-sim-rtl || status=1; \
+	$(MAKE) --no-print-directory eco-sim-gates NETLIST=$(BUILD_DIR)/final/perham_repl.v EXPECT=fail || status=1; \
+	$(MAKE) --no-print-directory eco-sim-gates NETLIST=$(ECO_BUILD)/final/perham_repl.v EXPECT=pass || status=1; \
+	sed -e 's|^def = .*|def = "$(ECO_BUILD)/final/perham_repl.def"|' -e 's|^gds = .*|gds = "$(ECO_BUILD)/final/perham_repl.gds"|' \
+		signoff/perham_repl.toml > $(ECO_RELEASE_CONFIG); \
+	signoff run $(ECO_RELEASE_CONFIG) --only equiv --out build/signoff/perham_repl_on_eco1 > $(ECO_BUILD)/release_equiv.log 2>&1; \
+	if grep -E '^FAIL +equiv' $(ECO_BUILD)/release_equiv.log; then \
+		echo "release 1.2 equivalence check on the changed layout fails as expected"; \
+	else \
+		grep -E '^[A-Z/]+ +equiv' $(ECO_BUILD)/release_equiv.log; \
+		echo "release 1.2 equivalence check on the changed layout does not fail as expected"; status=1; \
+	fi; \
 	exit $$status
 
 # picture of the final block for the README
