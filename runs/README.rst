@@ -155,6 +155,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 8,740
+   * - r16
+     - release 1.2, clean checkout of ``0a29cf4``
+     - whole sign-off with ``--release``, SIGNOFF PASS, views and spares checked
+     - +55.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,740
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r15
 (``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
