@@ -79,7 +79,7 @@ ECO1_INPUTS = eco/error_counters.tcl flow/scan_lib.tcl flow/eco_trunks.tcl tools
 	flow/cell_report.tcl flow/final_setup.tcl flow/final_timing.tcl
 ECO_SIGNOFF_OUT ?= build/signoff/perham_repl_eco1
 ECO_VARIABLES = BUILD_DIR=$(ECO_BUILD) LAYOUT_WORK=$(abspath $(BUILD_DIR))/layout FLOW_VARIANT=eco1
-.PHONY: eco-synth eco-layout eco-views eco-views-run eco-signoff
+.PHONY: eco-synth eco-layout eco-views eco-views-run eco-signoff eco-cases eco-picture
 
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
@@ -130,6 +130,10 @@ layout-picture:
 # the final block with its spare groups marked
 spare-picture:
 	$(PYTHON_EXE) flow/spare_picture.py $(BUILD_DIR)/final/perham_repl.def doc/spares.png
+
+# the part of the release 1.2.1 layout that its change touched, against the release 1.2 layout
+eco-picture:
+	$(PYTHON_EXE) flow/eco_picture.py $(BUILD_DIR)/final/perham_repl.def $(ECO_BUILD)/final/perham_repl.def doc/eco.png
 
 # pictures of one stage
 PICTURE_STAGE ?= 3_place

@@ -4,6 +4,7 @@ import glob
 import os
 import re
 import sys
+from lef_sizes import read_lef_sizes
 
 ROW_HEIGHT = 0.27
 HALO = 2.0
@@ -27,19 +28,6 @@ failures = []
 
 def fail(message):
     failures.append(message)
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path):

@@ -6,6 +6,7 @@ import re
 import sys
 
 import numpy
+from lef_sizes import read_lef_sizes
 
 GROUP_REACH = 20.0
 BOX_TOLERANCE = 0.001
@@ -26,19 +27,6 @@ failures = []
 
 def fail(message):
     failures.append(message)
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
