@@ -146,6 +146,31 @@ layout run that covers it.
        ``core_clk`` before the tree is built.
      - CI's placement stage, placed gate and floorplan check with the spares in; the scan shift check on
        release 1.2 (r15, r16)
+   * - R19
+     - The counters' reset is synchronous and sits next to the data pin, since the scan flops have no
+       reset pin. Gates added at bit 0's data pin to count an event in the clearing cycle act after
+       it: a core reset in the cycle of a clearing write with an event leaves the counter at 1 in the
+       netlist and at 0 in the RTL.
+     - high
+     - The new term carries NOT reset itself: the NAND2 takes the clear OR reset net and the reset's
+       inverse, ahead of the flop's data pin.
+     - the equivalence checks of release 1.2.1 against the patched RTL (r17). ``clear_reset`` passes
+       on both releases but cannot tell the order at the pins, because the reset holds the counter at
+       0 for many cycles after the clearing cycle
+   * - R20
+     - Rerouting the change's nets without the trunk layer range can push a clock trunk near the south
+       clock entry onto M4 or M5, which breaks the trunk rule and moves insertion delay. The frozen
+       clock-tree item compares only cells, places and sinks.
+     - high
+     - The change sets the trunk layer range before routing and repeats the routed stage's trunk pass
+       after it.
+     - the three rule checks and the insertion check on the release 1.2.1 layout (r17)
+   * - R21
+     - A frozen start given as the layout database cannot be read by the sign-off's own sessions, so the
+       frozen check cannot run.
+     - high
+     - The start is the release 1.2 final DEF.
+     - the frozen check of release 1.2.1 (r17)
    * - R22
      - At 1.5 to 2% of cell area with a tie cell for every spare input, the spares reach 53,212 to
        53,772 instances against 53,500 and 8,761 of the 8,800 um2 goal, and added at the floorplan they

@@ -52,6 +52,9 @@ committed sources in one command.
      - output of ``make check-rules``
      - the three manufacturability counts on the routed block
 
+Release 1.2.1 has its views in ``build/eco/views``, built by ``make eco-views`` from its own layout
+variant.
+
 The views check in ``make signoff`` holds the LEF to the reserved tracks and the planned pin edges and
 layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
 setup, hold and clock-to-output at named ports of every interface.
@@ -80,6 +83,13 @@ need no new base layers. The spare flop's clock pin is already on an ungated lea
 tree, so a flop that a change uses keeps its leaf, its scan input and scan enable stay tied low, and
 the flop stays off the scan chains. A spare flop in use is therefore not scanned, and the chip's test
 patterns must treat it as uncontrolled.
+
+Release 1.2.1 is the release 1.2 block changed in metal: 24 spare cells from 7 groups count an error
+event that falls in the cycle of its counter's clearing write, so that the counter reads 1 after the
+clear instead of 0 (interface specification, "Error counters"). Software that reads a counter and then
+writes it to clear it no longer loses an event between the two accesses. The pins, the pin shapes,
+the outline, the clock tree, the M8 and M9 supply and every cell and its place are those of release
+1.2, so the views differ in the routing of 68 nets and in the netlist.
 
 Clock
 -----

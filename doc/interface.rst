@@ -491,8 +491,27 @@ and read data 0. Reserved bits read 0.
      - credit returns beyond the limit or to a queue at or above ``CREDIT_QUEUES``
 
 Error counters are 16 bits wide, stop at 0xFFFF and are cleared by a write of any value. The write
-clears the counter in the core cycle in which a read crossing at the same time would sample it, and a
-counter event in that cycle is lost.
+clears the counter in the core cycle in which a read crossing at the same time would sample it. The
+counter's event in that cycle depends on the release:
+
+.. list-table:: Error counter after a clearing write
+   :header-rows: 1
+
+   * - in the clearing cycle
+     - releases 1.0 to 1.2
+     - release 1.2.1
+   * - no event
+     - 0
+     - 0
+   * - an event of the same counter
+     - 0, the event is lost
+     - 1, the event counts after the clear
+   * - a core reset, with or without an event
+     - 0
+     - 0
+
+The change applies to all seven counters, ``ERR_DESC`` to ``ERR_CREDIT``, and to bit 0 alone: a
+counter at 0xFFFF that is cleared in the cycle of an event also reads 1.
 
 List edits
 ~~~~~~~~~~
@@ -524,7 +543,10 @@ Requests that meet
    * - APB list write to an entry or record that a walk is reading
      - the walk sees either the old or the new contents of that location
    * - error counter event and a clearing write in one cycle
-     - the counter is cleared and the event is lost
+     - the counter reads 0 and the event is lost in releases 1.0 to 1.2, and the counter reads 1 in
+       release 1.2.1
+   * - error counter event, a clearing write and a core reset in one cycle
+     - the counter reads 0
    * - several classes with a copy ready
      - order between classes is free; within a class, list order
    * - several pointers reach 0 in one cycle

@@ -454,37 +454,49 @@ incomplete or out of its planned place, or if a logic cell lies more than 20 um 
 ``make check`` runs it on the placed layout too, so CI holds the grid, and ``make test-spares``
 shows that it fails on a layout without one group.
 
-.. list-table:: Targets of release 1.2
+.. list-table:: Targets of releases 1.2 and 1.2.1
    :header-rows: 1
 
    * - figure
      - release 1.1 (r13)
      - target
      - release 1.2 (r15)
+     - release 1.2.1 (r17)
    * - worst slacks: setup SS, shift setup SS
      - +35.3, +113.8 ps
      - at least 0
      - +55.7, +113.1 ps
+     - +55.7, +113.0 ps
    * - hold SS and FF
      - +23.7, +8.4 ps
      - at least 0, FF at least 6 ps
+     - +29.4, +10.9 ps
      - +29.4, +10.9 ps
    * - clock insertion, maximum at SS, TT and FF
      - 282.1, 205.3, 165.1 ps
      - at most 350 ps and within 5 ps of release 1.1
      - 292.3, 212.9, 169.0 ps (SS and TT missed)
+     - 292.8, 213.5, 169.4 ps (SS and TT missed)
    * - instances without taps and filler, spares included
      - 51,308
      - at most 53,500
+     - 52,807
      - 52,807
    * - ``cell_area_um2``
      - 8,589.4
      - at most 8,800
      - 8,739.6
+     - 8,739.6
    * - spare groups, area share, largest distance from a logic cell to a group
      - none
      - about 70, about 1%, at most 20 um
      - 86, 1.21%, 18.85 um
+     - 86, 1.21%, 18.85 um
+   * - cells added, removed and moved by the change
+     - not applicable
+     - 0
+     - not applicable
+     - 0, 0, 0 (68 nets rerouted)
 
 The spare flops cost the clock tree one level at the root: with their clock pins open the tree builder
 gave 254.2 to 271.8 ps before routing, as in release 1.1, and with them 263.8 to 281.9 ps. Three
@@ -493,6 +505,31 @@ give the figures): the 14 spare flops farthest from any register, or the 17 of t
 off the tree saved at most 2 ps before routing; a longer distance between tree buffers changed nothing;
 larger sink clusters kept the tree's latency but saved only 1 to 3 ps after routing, for 208 to 435
 more hold buffers. The miss is listed in ``signoff/pending``.
+
+Changes in metal
+----------------
+
+A change to a released layout is made in metal alone. The frozen release's RTL, scripts and testbench
+stay as they are, so that make rebuilds its database. The change is a patch of the RTL and of the
+testbench in ``eco/``, which make applies to a copy under ``build/eco/src``, and a script on the final
+database of the frozen release. The patched RTL is synthesised for the equivalence checks only. The
+script rewires spare pins and the nets on them, reroutes the touched nets with the clock trunks held
+to M6 and M7, repeats the routed stage's trunk pass, and writes the fill stage of a layout variant of
+its own. The final report, the GDS merge and the views are then built as for any layout. The change
+has its own sign-off configuration with the same limits, whose ``[frozen]`` table compares it with the
+release's final DEF, and its own targets of no cell added, removed or moved.
+
+Release 1.2.1 changes the error counters (``eco/error_counters.tcl``). The next state of bit 0 of
+each counter becomes the old one OR (clear AND NOT reset AND event), and the other bits keep theirs.
+In the netlist each counter already has a net that is its clear OR the core reset, so a NAND2 of it
+and the reset's inverse is NOT (clear AND NOT reset), and a core reset still wins. An OAI21 joins that
+term, the event's inverse and an inverter's copy of the old next state, and drives the flop's data
+pin. Where the event is the AND of two signals (``ERR_DESC`` and ``ERR_HEAD``), an AOI22 with its B
+pair tied low forms its inverse, and where the netlist has only the clear's inverse (``ERR_HEAD``), a
+second inverter forms the clear. For every signal the script taps the copy nearest the spare among
+the nets that buffers and inverters make of it, with the polarity checked on the way. Each counter
+takes the spares of each kind nearest its bit-0 flop. The script stops if any cell was added, removed
+or moved.
 
 Floorplan
 ---------

@@ -164,6 +164,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 8,740
+   * - r17
+     - release 1.2.1: the error counters changed in metal on r15's layout, clean checkout of ``65a866c``
+     - whole sign-off of both releases with ``--record``, SIGNOFF PASS, frozen, views and spares checked
+     - +55.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,740
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r15
-(``make signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r17
+(``make signoff SIGNOFF_ARGS=--record``), with rows for both releases, and is not edited by hand.

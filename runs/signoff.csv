@@ -23,3 +23,27 @@ perham_repl,setup_slack_ns,0.05569
 perham_repl,synth_cells,44986
 perham_repl,timed_endpoints,49484
 perham_repl,wire_length_um,408817
+perham_repl_eco1,bench_copy_rate_aligned_pct,81.433
+perham_repl_eco1,bench_copy_rate_line_pct,100
+perham_repl_eco1,bench_copy_rate_pct,100
+perham_repl_eco1,bench_copy_rate_stress_pct,80.76
+perham_repl_eco1,bench_cycles,16646
+perham_repl_eco1,bench_dec_rate_aligned_pct,81.5
+perham_repl_eco1,bench_dec_rate_line_pct,100
+perham_repl_eco1,bench_dec_rate_pct,99.98
+perham_repl_eco1,bench_dec_rate_stress_pct,80.72
+perham_repl_eco1,bench_first_copy_latency_cycles,6
+perham_repl_eco1,bench_free_latency_cycles,5
+perham_repl_eco1,cell_area_um2,8739.6
+perham_repl_eco1,core_area_um2,28688.1
+perham_repl_eco1,die_area_um2,29444.7
+perham_repl_eco1,excepted_endpoints,7436
+perham_repl_eco1,exceptions,16
+perham_repl_eco1,hold_slack_ns,0.010858
+perham_repl_eco1,max_delays_ns,4.1198
+perham_repl_eco1,period_ns,1.1198
+perham_repl_eco1,power_mw,48.7767
+perham_repl_eco1,setup_slack_ns,0.05569
+perham_repl_eco1,synth_cells,45148
+perham_repl_eco1,timed_endpoints,49484
+perham_repl_eco1,wire_length_um,409523
