@@ -173,6 +173,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 8,740
+   * - r18
+     - release 1.2.1, clean checkout of ``8512859``
+     - whole sign-off of both releases with ``--release``, SIGNOFF PASS, frozen, views and spares checked
+     - +55.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,740
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r17
 (``make signoff SIGNOFF_ARGS=--record``), with rows for both releases, and is not edited by hand.
