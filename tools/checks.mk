@@ -7,14 +7,14 @@ CELL_MODELS = $(ASAP7_DIR)/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
 # inputs, the final layout by default
-FINAL_DEF ?= $(BUILD_DIR)/final/perham_repl.def
-FINAL_NETLIST ?= $(BUILD_DIR)/final/perham_repl.v
-SPEF_DIR ?= build/signoff/perham_repl/parasitics
+FINAL_DEF ?= $(BUILD_DIR)/final/$(DESIGN_TOP).def
+FINAL_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN_TOP).v
+SPEF_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
 SPEF_SS ?= $(SPEF_DIR)/SS.spef
 SPEF_TT ?= $(SPEF_DIR)/TT.spef
 SPEF_FF ?= $(SPEF_DIR)/FF.spef
 INSERTION_SDC ?= constraints/func.sdc
-INSERTION_TOP ?= perham_repl
+INSERTION_TOP ?= $(DESIGN_TOP)
 INSERTION_CLOCKS ?= core_clk apb_clk
 RULES_CLOCKS ?= core_clk apb_clk
 SLVT_DESIGN ?= $(FINAL_DEF)
@@ -30,17 +30,21 @@ CHECK_TIMER = $(shell command -v sta) -no_init -exit
 CHECK_LAYOUT_READER = $(shell command -v openroad) -no_init -exit
 
 # views
+# The macros are the masters of the layout, or of the netlist given as the second argument of
+# corner_libs, that have a kit LEF named after them, with the Liberty of that name.
 CHECK_VTS = LVT SLVT RVT
+CHECK_DESIGN ?= $(firstword $(wildcard $(FINAL_DEF)) $(SYNTH_NETLIST))
+layout_macros = $(shell python3 checks/lef_sizes.py $(ASAP7_DIR) $(1))
 CHECK_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
+	$(foreach macro,$(call layout_macros,$(CHECK_DESIGN)),$(ASAP7_DIR)/lef/$(macro).lef)
 corner_libs = $(foreach vt,$(CHECK_VTS), \
 	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-	$(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+	$(foreach macro,$(call layout_macros,$(or $(2),$(CHECK_DESIGN))),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 
 .PHONY: check-rules check-insertion check-slvt check-xprop check-scan check-views test-checks test-views
 
@@ -83,14 +87,14 @@ check-scan:
 		--cells $(CELL_MODELS) --models $(MACRO_MODELS)
 
 # hand-off views against the layout, each model against the block at its corner
-VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/perham_repl.lef
-VIEWS_CHECK_LIB_SS ?= $(VIEWS_DIR)/perham_repl_SS.lib
-VIEWS_CHECK_LIB_FF ?= $(VIEWS_DIR)/perham_repl_FF.lib
-VIEWS_CHECK_SDC ?= $(VIEWS_DIR)/perham_repl_model.sdc
+VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/$(DESIGN_TOP).lef
+VIEWS_CHECK_LIB_SS ?= $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib
+VIEWS_CHECK_LIB_FF ?= $(VIEWS_DIR)/$(DESIGN_TOP)_FF.lib
+VIEWS_CHECK_SDC ?= $(VIEWS_DIR)/$(DESIGN_TOP)_model.sdc
 check-views:
 	@mkdir -p $(CHECKS_DIR)/views
 	@python3 checks/views_check.py --lef $(VIEWS_CHECK_LEF) --def $(FINAL_DEF) --tech-lef $(firstword $(CHECK_LEFS)) \
-		--pins flow/pins.tcl --config flow/config.mk --netlist $(FINAL_NETLIST) --model-sdc $(VIEWS_CHECK_SDC) \
+		--pins flow/pins.tcl --config $(FLOW_CONFIG) --top $(DESIGN_TOP) --netlist $(FINAL_NETLIST) --model-sdc $(VIEWS_CHECK_SDC) \
 		$(foreach corner,SS FF,--corner $(corner) $(SPEF_$(corner)) $(VIEWS_CHECK_LIB_$(corner)) "$(strip $(call corner_libs,$(corner)))") \
 		--timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/views > $(CHECKS_DIR)/views/views_check.log 2>&1; \
 		status=$$?; grep '^VIEWS' $(CHECKS_DIR)/views/views_check.log; exit $$status

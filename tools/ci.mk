@@ -46,7 +46,7 @@ ci-place:
 ci-gate:
 	@mkdir -p $(CI_BUILD) && rm -f $(CI_RESULTS)/$(CI_PLACED_STAGE).def $(CI_RESULTS)/$(CI_PLACED_STAGE).v
 	@env -u FLOW_SCAN_FREE GATE_RESULTS=$(abspath $(CI_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
-		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS)" \
+		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(CI_BUILD)/synth/perham_repl.v)" \
 		$(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) flow/placed_gate.tcl \
 		> $(CI_BUILD)/placed_gate.log 2>&1; status=$$?; \
 		grep -E '^GATE|^(Error|\[ERROR)' $(CI_BUILD)/placed_gate.log; exit $$status

@@ -2,21 +2,27 @@ SYNTHESIS_TOOL := $(shell command -v gatesyn)
 LAYOUT_TOOL := $(shell command -v laypnr)
 PICTURE_TOOL := $(shell command -v openroad)
 
+# the block and its flow configuration; the derivative sets its own
+DESIGN_TOP ?= perham_repl
+FLOW_CONFIG ?= flow/config.mk
+SYNTH_MACRO_LIBS ?= fakeram_256x64 fakeram_256x128
+
 SYNTH_DIR = $(BUILD_DIR)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/perham_repl.v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 LAYOUT_WORK = $(BUILD_DIR)/layout
 FLOW_VARIANT = base
-LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/perham_repl/$(FLOW_VARIANT)
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 
 # synthesis at the slow corner
 synth_command = mkdir -p $(SYNTH_DIR) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	SYNTH_TOP=$(DESIGN_TOP) SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	$(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl \
 	$(abspath $(SYNTH_NETLIST)) $(CURDIR)/constraints/func.sdc $(abspath $(SYNTH_DIR)) $(RTL_FILES) \
 	> $(SYNTH_DIR)/synth.log 2>&1
 
 # layout runs the stock flow's stages with the layout tool in place of openroad
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(LAYOUT_WORK)) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
@@ -48,19 +54,19 @@ eco_command = rm -f $(LAYOUT_RESULTS)/5_5_eco.odb \
 FINAL_DIR = $(BUILD_DIR)/final
 final_command = $(LAYOUT_MAKE) do-finish do-gds \
 	&& mkdir -p $(FINAL_DIR) \
-	&& cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/perham_repl.def \
-	&& cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/perham_repl.gds \
-	&& cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/perham_repl.v \
-	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/perham_repl.sdc
+	&& cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_TOP).def \
+	&& cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_TOP).gds \
+	&& cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_TOP).v \
+	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN_TOP).sdc
 
 # metal-only change of release 1.2.1 on the final release 1.2 layout, as a variant of its own
 # The change starts from the final database and writes the variant's fill stage, which the final
 # report and the GDS merge then take as for any layout.
 ECO1_VARIANT = eco1
-ECO1_RESULTS = $(LAYOUT_WORK)/results/asap7/perham_repl/$(ECO1_VARIANT)
-ECO1_REPORTS = $(LAYOUT_WORK)/reports/asap7/perham_repl/$(ECO1_VARIANT)
-ECO1_LOGS = $(LAYOUT_WORK)/logs/asap7/perham_repl/$(ECO1_VARIANT)
-BASE_REPORTS = $(LAYOUT_WORK)/reports/asap7/perham_repl/base
+ECO1_RESULTS = $(LAYOUT_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO1_VARIANT)
+ECO1_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(ECO1_VARIANT)
+ECO1_LOGS = $(LAYOUT_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO1_VARIANT)
+BASE_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/base
 ECO1_FINAL_DIR = $(ECO_BUILD)/final
 eco1_command = rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
 	&& mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
@@ -106,13 +112,13 @@ views_session = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CORNER=$(2) VIEWS_LEF=$(
 	RUN_LOG_NAME_STEM=views_$(2) > $(LAYOUT_WORK)/views_$(2).log 2>&1
 views_command = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
 	&& $(call views_extraction,SS) && $(call views_extraction,FF) \
-	&& test -s $(VIEWS_DIR)/perham_repl_SS.spef && test -s $(VIEWS_DIR)/perham_repl_FF.spef \
+	&& test -s $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef && test -s $(VIEWS_DIR)/$(DESIGN_TOP)_FF.spef \
 	&& $(call views_session,slow,SS,1) && $(call views_session,fast,FF,0) \
-	&& test -s $(VIEWS_DIR)/perham_repl_SS.lib && test -s $(VIEWS_DIR)/perham_repl_FF.lib \
-	&& test -s $(VIEWS_DIR)/perham_repl.lef \
-	&& cp $(FINAL_DIR)/perham_repl.gds $(VIEWS_DIR)/perham_repl.gds \
-	&& python3 flow/pin_table.py $(FINAL_DIR)/perham_repl.def $(VIEWS_DIR)/perham_repl_pins.csv \
-	&& python3 flow/spare_table.py $(FINAL_DIR)/perham_repl.def $(VIEWS_DIR)/perham_repl_spares.csv \
-	&& cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/perham_repl.v \
-	&& cp constraints/func.sdc $(VIEWS_DIR)/perham_repl_func.sdc \
-	&& cp constraints/shift.sdc $(VIEWS_DIR)/perham_repl_shift.sdc
+	&& test -s $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib && test -s $(VIEWS_DIR)/$(DESIGN_TOP)_FF.lib \
+	&& test -s $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	&& cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).gds \
+	&& python3 flow/pin_table.py $(FINAL_DIR)/$(DESIGN_TOP).def $(VIEWS_DIR)/$(DESIGN_TOP)_pins.csv \
+	&& python3 flow/spare_table.py $(FINAL_DIR)/$(DESIGN_TOP).def $(VIEWS_DIR)/$(DESIGN_TOP)_spares.csv \
+	&& cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_TOP).v \
+	&& cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc \
+	&& cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc

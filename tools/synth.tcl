@@ -12,8 +12,9 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $libdir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
     read_liberty $libdir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $libdir/fakeram_256x64.lib
-read_liberty $libdir/fakeram_256x128.lib
+foreach macro $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $libdir/$macro.lib
+}
 
 # barred cells
 # Every register must have a scan twin, so DFFHQx4 and DFFLQx4 (Q only), the latches and the
@@ -31,7 +32,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top perham_repl {*}$sources
+read_rtl -top $::env(SYNTH_TOP) {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 synthesize
 
