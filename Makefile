@@ -6,6 +6,8 @@ KEYS = $(BUILD_DIR)/keys
 include tools/*.mk
 include checks/spares.mk
 include eco/eco.mk
+include b8/sources.mk
+include b8/b8.mk
 
 # stage keys
 # A stage runs again only when the content of its inputs or the key of the stage before it
@@ -20,13 +22,15 @@ define stage
 	fi
 endef
 
-FLOW_COMMON = flow/config.mk flow/scan_lib.tcl flow/padding.tcl
-FLOORPLAN_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/outline.tcl flow/floorplan_rules.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+# The derivative's configuration includes the base's, so both count.
+FLOW_COMMON = $(sort flow/config.mk $(FLOW_CONFIG)) flow/scan_lib.tcl flow/padding.tcl
+PIN_INPUTS ?= flow/pins.tcl
+FLOORPLAN_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/outline.tcl flow/floorplan_rules.tcl $(PIN_INPUTS) flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_COMMON) flow/place_start.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/cell_report.tcl
 CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/cell_report.tcl
 GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl flow/route_report.tcl flow/cell_report.tcl tools/trunk_layers.tcl
 ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl flow/eco_trunks.tcl flow/cell_report.tcl tools/trunk_layers.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
-FINAL_INPUTS = flow/config.mk flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
+FINAL_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin_table.py flow/spare_table.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts grt route eco final views signoff pictures layout-picture spare-picture check clean
@@ -125,11 +129,11 @@ eco-cases: eco-views
 # picture of the final block for the README
 PYTHON_EXE ?= python3
 layout-picture:
-	$(PYTHON_EXE) flow/layout_picture.py $(BUILD_DIR)/final/perham_repl.def doc/layout.png
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD_DIR)/final/$(DESIGN_TOP).def doc/layout.png
 
 # the final block with its spare groups marked
 spare-picture:
-	$(PYTHON_EXE) flow/spare_picture.py $(BUILD_DIR)/final/perham_repl.def doc/spares.png
+	$(PYTHON_EXE) flow/spare_picture.py $(BUILD_DIR)/final/$(DESIGN_TOP).def doc/spares.png
 
 # the part of the release 1.2.1 layout that its change touched, against the release 1.2 layout
 eco-picture:
@@ -142,11 +146,11 @@ pictures:
 	STAGE_RESULTS=$(abspath $(LAYOUT_RESULTS)) DEF_STAGE=$(PICTURE_STAGE) $(picture_command)
 
 # floorplan and scan targets on the placed design
-LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/perham_repl/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 check: place
 	STAGE_RESULTS=$(abspath $(LAYOUT_RESULTS)) DEF_STAGE=2_floorplan $(def_command)
 	STAGE_RESULTS=$(abspath $(LAYOUT_RESULTS)) DEF_STAGE=3_place $(def_command)
-	python3 checks/floorplan_check.py --config flow/config.mk \
+	python3 checks/floorplan_check.py --config $(FLOW_CONFIG) \
 		--floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def \
 		--outline $(LAYOUT_REPORTS)/outline.txt --chains $(LAYOUT_REPORTS)/scan_chains.txt
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(LAYOUT_RESULTS)/3_place.def

@@ -4,21 +4,27 @@ import glob
 import os
 import re
 import sys
-from lef_sizes import read_lef_sizes
+from lef_sizes import def_masters, macro_lefs, read_lef_sizes
 
 ROW_HEIGHT = 0.27
 HALO = 2.0
 CHANNEL = (16.0, 20.0)
 EAST_STRIP = 26.0
 SPARE_PREFIX = "spare_"
+BASE_DESIGN = "perham_repl"
+BASE_UTILIZATION = (52.5, 53.5)
+DERIVATIVE_UTILIZATION = 56.0
 
 # plan orientations in DEF terms: MY is FN, R180 is S, MX is FS
 ORIENTATIONS = {
     "u_entry_mem0": "S", "u_entry_mem1": "FN",
     "u_copy_mem0": "FN", "u_copy_mem1": "N",
-    "u_count_bank0": "S", "u_count_bank1": "FN",
-    "u_count_bank2": "FS", "u_count_bank3": "N",
 }
+
+# count banks in facing pairs of columns, four banks to a pair: the upper and lower bank of the
+# west column, then of the east column
+BANK_ORIENTATIONS = ("S", "FN", "FS", "N")
+BANK_CHANNELS = {"fakeram_256x64": (16.0, 20.0), "fakeram7_256x32": (14.0, 16.0)}
 
 SIDES = {"desc_": "west", "copy_": "east", "credit_": "east", "dec_": "north", "free_": "north",
          "apb_": "south", "core_": "south", "scan_": "south"}
@@ -38,6 +44,8 @@ def read_def(path):
         line = line.strip()
         if line.startswith("UNITS DISTANCE MICRONS"):
             design["dbu"] = float(line.split()[3])
+        elif line.startswith("DESIGN "):
+            design["design"] = line.split()[1]
         elif line.startswith("DIEAREA"):
             numbers = [float(n) for n in re.findall(r"-?\d+", line)]
             design["die"] = numbers
@@ -96,19 +104,35 @@ def through_buffers(design, pins_of, net, enter, leave):
     return found
 
 
-def config_value(path, name):
+def config_lines(path):
+    """lines of a flow configuration, with the configurations it includes in their place"""
     for line in open(path):
+        included = re.match(r"^\s*-?include\s+.*?([\w.-]+\.mk)\s*$", line)
+        if included:
+            yield from config_lines(os.path.join(os.path.dirname(path), included.group(1)))
+        else:
+            yield line
+
+
+def config_value(path, name):
+    value = None
+    for line in config_lines(path):
         match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?%s\s*[:?]?=\s*(.*)$" % name, line)
         if match:
-            return match.group(1).strip()
-    return None
+            value = match.group(1).strip()
+    return value
 
 
 def macro_key(name):
     for key in ORIENTATIONS:
         if re.search(r"(^|[./\\])%s([./\\]|$)" % key, name):
             return key
-    return None
+    bank = re.search(r"(^|[./\\])(u_count_bank\d+)([./\\]|$)", name)
+    return bank.group(2) if bank else None
+
+
+def bank_index(key):
+    return int(key[len("u_count_bank"):])
 
 
 def check_config(config):
@@ -133,13 +157,18 @@ def main():
     parser.add_argument("--outline", required=True, help="outline report of the floorplan stage")
     parser.add_argument("--chains", required=True, help="scan chain report of placement")
     parser.add_argument("--config", required=True, help="flow configuration")
+    parser.add_argument("--base-config", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "config.mk"),
+                        help="flow configuration of release 1.2, whose outline every block keeps")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
     check_config(args.config)
 
-    lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [os.path.join(args.platform, "lef", "fakeram_256x64.lef"), os.path.join(args.platform, "lef", "fakeram_256x128.lef")]
+    # cells, and each macro from the kit's LEF named after its master
+    masters = def_masters(args.floorplan) | def_masters(args.placed)
+    macro_paths = macro_lefs(args.platform, masters)
+    macro_masters = set(read_lef_sizes(macro_paths))
+    lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")) + macro_paths
     sizes = read_lef_sizes(lefs)
 
     outline = dict(line.split(None, 1) for line in open(args.outline) if line.strip())
@@ -148,21 +177,38 @@ def main():
     aspect = core_width / core_height
     if abs(aspect - 1.6) > 0.02:
         fail("core aspect is %.3f, not 1.6 with the long side west to east" % aspect)
+    for name in ("CORE_AREA", "DIE_AREA"):
+        frozen = [float(v) for v in (config_value(args.base_config, name) or "").split()]
+        given = [float(v) for v in outline[name.lower()].split()]
+        if len(frozen) != 4 or any(abs(a - b) > 1e-3 for a, b in zip(frozen, given)):
+            fail("%s is %s, release 1.2 has %s" % (name.lower(), " ".join("%.3f" % v for v in given),
+                                                  " ".join("%.3f" % v for v in frozen)))
 
     # utilization on the plan's basis, at the floorplan stage
+    # The 53% band is that of the base, whose outline it set. A block built to stand in for the
+    # base keeps that outline and is held to a ceiling instead.
     floorplan = read_def(args.floorplan)
+    design = floorplan.get("design")
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["components"].values() if master in sizes)
     utilization = 100.0 * used / (core_width * core_height)
-    if abs(utilization - 53.0) > 0.5:
-        fail("starting utilization is %.2f%%, not 53%%" % utilization)
+    if design == BASE_DESIGN:
+        rule = "the 53%% band of %s" % BASE_DESIGN
+        if not BASE_UTILIZATION[0] <= utilization <= BASE_UTILIZATION[1]:
+            fail("starting utilization is %.2f%%, not 53%%" % utilization)
+    else:
+        rule = "at most %.0f%% for %s on the release 1.2 outline, the 53%% band being the base's alone" % (
+            DERIVATIVE_UTILIZATION, design)
+        if utilization > DERIVATIVE_UTILIZATION:
+            fail("starting utilization is %.2f%%, over %.0f%%" % (utilization, DERIVATIVE_UTILIZATION))
 
     placed = read_def(args.placed)
     dbu = placed["dbu"]
 
     # macros
     macros = {}
+    bank_masters = set()
     for name, (master, location) in placed["components"].items():
-        if master.startswith("fakeram"):
+        if master in macro_masters:
             key = macro_key(name)
             if key is None:
                 fail("macro %s has no place in the plan" % name)
@@ -170,30 +216,56 @@ def main():
             x, y, orient = location[0] / dbu, location[1] / dbu, location[2]
             w, h = sizes[master]
             macros[key] = (x, y, x + w, y + h, orient)
-            if orient != ORIENTATIONS[key]:
-                fail("%s is placed %s, the plan has %s" % (key, orient, ORIENTATIONS[key]))
+            if key in ORIENTATIONS:
+                planned = ORIENTATIONS[key]
+            else:
+                planned = BANK_ORIENTATIONS[bank_index(key) % 4]
+                bank_masters.add(master)
+            if orient != planned:
+                fail("%s is placed %s, the plan has %s" % (key, orient, planned))
             if x < core[0] - 1e-3 or y < core[1] - 1e-3 or x + w > core[2] + 1e-3 or y + h > core[3] + 1e-3:
                 fail("%s lies outside the core" % key)
-    if len(macros) != 8:
-        fail("%d of the 8 macros were found" % len(macros))
+    banks = sorted((key for key in macros if key not in ORIENTATIONS), key=bank_index)
+    known = False
+    if len(banks) not in (4, 8) or [bank_index(key) for key in banks] != list(range(len(banks))):
+        fail("count banks found: %s, not 4 or 8 numbered from 0" % ", ".join(banks))
+    elif len(bank_masters) != 1 or next(iter(bank_masters)) not in BANK_CHANNELS:
+        fail("count banks of %s, which the plan gives no channel" % ", ".join(sorted(bank_masters)))
+    elif len(macros) != len(ORIENTATIONS) + len(banks) or set(ORIENTATIONS) - set(macros):
+        fail("%d macros were found, the plan has %d" % (len(macros), len(ORIENTATIONS) + len(banks)))
     else:
+        known = True
+    if known:
+        bank_channel = BANK_CHANNELS[next(iter(bank_masters))]
         for key in ("u_entry_mem1", "u_copy_mem0", "u_copy_mem1"):
             if macros[key][1] - core[1] > ROW_HEIGHT:
                 fail("%s is not flush with the south edge" % key)
-        for key in ("u_count_bank0", "u_count_bank2"):
+        for key in banks[0::2]:
             if core[3] - macros[key][3] > ROW_HEIGHT:
                 fail("%s is not flush with the north edge" % key)
-        for left, right in (("u_entry_mem1", "u_copy_mem0"), ("u_copy_mem0", "u_copy_mem1"), ("u_count_bank1", "u_count_bank3")):
+        channels = [("u_entry_mem1", "u_copy_mem0", CHANNEL), ("u_copy_mem0", "u_copy_mem1", CHANNEL)]
+        for first in range(0, len(banks), 4):
+            west_upper, west_lower, east_upper, east_lower = banks[first:first + 4]
+            channels += [(west_upper, east_upper, bank_channel), (west_lower, east_lower, bank_channel)]
+            for upper, lower in ((west_upper, west_lower), (east_upper, east_lower)):
+                if abs(macros[upper][0] - macros[lower][0]) > 1e-3 or abs(macros[upper][1] - macros[lower][3]) > ROW_HEIGHT:
+                    fail("%s does not stand on %s in one column" % (upper, lower))
+            # the next pair stands back to back with this one, with no row of cells between
+            if first + 4 < len(banks):
+                gap = macros[banks[first + 4]][0] - macros[east_upper][2]
+                if not -1e-3 <= gap <= 2 * HALO + 1e-3:
+                    fail("%s and %s are %.2f um apart, not back to back" % (east_upper, banks[first + 4], gap))
+        for left, right, (low, high) in channels:
             channel = macros[right][0] - macros[left][2]
-            if not CHANNEL[0] - 1e-3 <= channel <= CHANNEL[1] + 1e-3:
-                fail("channel between %s and %s is %.2f um, not 16 to 20 um" % (left, right, channel))
+            if not low - 1e-3 <= channel <= high + 1e-3:
+                fail("channel between %s and %s is %.2f um, not %.0f to %.0f um" % (left, right, channel, low, high))
         strip = core[2] - max(m[2] for m in macros.values())
         if strip < EAST_STRIP:
             fail("the macro-free east strip is %.2f um wide" % strip)
 
     # halos: no standard cell within 2 um of a macro
     for name, (master, location) in placed["components"].items():
-        if master.startswith("fakeram") or location is None or master not in sizes:
+        if master in macro_masters or location is None or master not in sizes:
             continue
         x, y = location[0] / dbu, location[1] / dbu
         w, h = sizes[master]
@@ -261,8 +333,9 @@ def main():
     if plain != 16:
         fail("%d flops are outside the chains, the plan has the 16 reset synchronizer flops" % plain)
 
-    print("utilization %.2f%%, core %.2f x %.2f um, %d macros, %d chains of %d flops, %d spare flops left out" %
-          (utilization, core_width, core_height, len(macros), len(chains), scan_flops, spare_flops))
+    print("utilization %.2f%% on the plan's basis (%s), core %.2f x %.2f um, %d macros, %d chains of %d flops, "
+          "%d spare flops left out" % (utilization, rule, core_width, core_height, len(macros), len(chains),
+                                       scan_flops, spare_flops))
     if failures:
         for message in failures[:40]:
             print("FAIL: " + message)

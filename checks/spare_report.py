@@ -6,7 +6,7 @@ import re
 import sys
 
 import numpy
-from lef_sizes import read_lef_sizes
+from lef_sizes import def_masters, macro_lefs, read_lef_sizes
 
 GROUP_REACH = 20.0
 BOX_TOLERANCE = 0.001
@@ -147,7 +147,7 @@ def report(args, lines):
         return None
 
     sizes = read_lef_sizes(args.lefs)
-    macros = set(read_lef_sizes(args.lefs[-2:]))
+    macros = set(read_lef_sizes(args.macro_lefs))
     targets = read_plan(args.plan)
     design = read_def(args.def_file)
     dbu = design["dbu"]
@@ -333,7 +333,9 @@ def main():
     cells = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     if not cells:
         fail("no cell LEFs under %s" % args.platform)
-    args.lefs = cells + [os.path.join(args.platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeram_256x128.lef")]
+    # each macro from the kit's LEF named after its master
+    args.macro_lefs = macro_lefs(args.platform, def_masters(args.def_file)) if os.path.isfile(args.def_file) else []
+    args.lefs = cells + args.macro_lefs
 
     lines = []
     summary = report(args, lines)

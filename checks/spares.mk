@@ -1,6 +1,6 @@
 # spare cells against the flow's plan
 SPARES_DEF ?= $(FINAL_DEF)
-SPARES_PLAN ?= $(LAYOUT_WORK)/reports/asap7/perham_repl/$(FLOW_VARIANT)/spares_plan.txt
+SPARES_PLAN ?= $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)/spares_plan.txt
 SPARES_TEST_GROUP ?= 00
 
 .PHONY: check-spares test-spares

@@ -3,7 +3,8 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set lef_path $::env(VIEWS_DIR)/perham_repl.lef
+set design $::env(DESIGN_NAME)
+set lef_path $::env(VIEWS_DIR)/$design.lef
 
 proc um {value} {
     format %.3f [expr {double($value) / $::dbu}]
@@ -153,10 +154,10 @@ puts $lef "VERSION 5.8 ;"
 puts $lef "BUSBITCHARS \"\[\]\" ;"
 puts $lef "DIVIDERCHAR \"/\" ;"
 puts $lef ""
-puts $lef "MACRO perham_repl"
+puts $lef "MACRO $design"
 puts $lef "  CLASS BLOCK ;"
 puts $lef "  ORIGIN 0 0 ;"
-puts $lef "  FOREIGN perham_repl 0 0 ;"
+puts $lef "  FOREIGN $design 0 0 ;"
 puts $lef "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
 puts $lef "  SYMMETRY X Y ;"
 foreach pin $pins {
@@ -189,7 +190,7 @@ foreach obstruction $obstructions {
     foreach box $rects { puts $lef [rect_line $box] }
 }
 puts $lef "  END"
-puts $lef "END perham_repl"
+puts $lef "END $design"
 puts $lef ""
 puts $lef "END LIBRARY"
 close $lef

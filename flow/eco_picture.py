@@ -4,14 +4,14 @@
 import re
 import sys
 import klayout.db as db
-from picture import LEFT_OUT, cell_kind, master_sizes, ring, save_picture
+from picture import LEFT_OUT, cell_kind, design_name, master_sizes, ring, save_picture
 
 frozen_def, changed_def, png_file = sys.argv[1], sys.argv[2], sys.argv[3]
 margin_um = 4.0
 wire_um = 0.2
 marker_size = 3.0
 marker_line = 0.6
-sizes = master_sizes()
+sizes = master_sizes(frozen_def, changed_def)
 
 
 def read_def(path):
@@ -87,7 +87,7 @@ for net in touched:
 
 picture = db.Layout()
 picture.dbu = 1.0 / units
-canvas = picture.create_cell("perham_repl")
+canvas = picture.create_cell(design_name(changed_def))
 numbers = {"cell": 1, "register": 2, "macro": 3, "spare": 4, "wire": 5, "used": 6}
 layers = {name: picture.layer(db.LayerInfo(number, 0)) for name, number in numbers.items()}
 focus = db.Box()

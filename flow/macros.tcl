@@ -1,8 +1,9 @@
 # macro places
 # Level 1 is one column flush with the south edge and level 2 a facing pair beside it, both with
-# their pins towards the walker channels. The four count banks form a 2 x 2 block flush with the
-# north edge, east of the centre, with pins towards their own channel. A strip along the east
-# edge stays free of macros for the copy register, the credit ledger and the east pins.
+# their pins towards the walker channels. The count banks stand flush with the north edge, east
+# of the centre, in columns of two. Four banks form one facing pair of columns, and eight form two
+# facing pairs that stand back to back. A strip along the east edge stays free of macros for the
+# copy register, the credit ledger and the east pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -13,11 +14,13 @@ set core_height [expr {double([$core dy]) / $dbu}]
 
 set west_band 24.0
 set level_channel 18.0
-set count_channel 20.0
 set east_strip 28.0
 set narrow_width 16.72
 set short_height 42.0
 set row_height 0.27
+
+# channel between the pin edges of a facing pair of count bank columns, by bank master
+set count_channels {fakeram_256x64 20.0 fakeram7_256x32 15.0}
 
 # macro heights rounded up to whole rows, so that stacked macros keep on the row grid
 set short_rows [expr {ceil($short_height / $row_height) * $row_height}]
@@ -42,17 +45,42 @@ place_macro -macro_name [find_macro $block u_copy_mem0] -location [list $level2a
 place_macro -macro_name [find_macro $block u_copy_mem1] -location [list $level2b_x $core_y] -orientation R0
 
 # count banks
-set east_column_x [expr {$core_x + $core_width - $east_strip - $narrow_width}]
-set west_column_x [expr {$east_column_x - $count_channel - $narrow_width}]
+# Banks are found by name, and their master sets the column width and the channel. Each facing
+# pair takes the next four banks from the west, the upper and lower bank of its west column and
+# then of its east column, with their pins towards the channel. Upper banks are mirrored in y, so
+# that the address pins of a column meet at its middle.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {(^|[./])u_count_bank([0-9]+)([./]|$)} [$inst getName] -> - index]} {
+        lappend banks [list $index [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+set banks [lsort -integer -index 0 $banks]
+set bank_master [lindex $banks 0 2]
+if {[llength $banks] % 4 != 0 || [llength [lsort -unique [lmap bank $banks { lindex $bank 2 }]]] != 1} {
+    utl::error FLW 907 "count banks must come in fours of one master, found [llength $banks]"
+}
+if {![dict exists $count_channels $bank_master]} { utl::error FLW 908 "no channel is set for count banks of $bank_master" }
+set count_channel [dict get $count_channels $bank_master]
+set bank_width [expr {double([[[ord::get_db] findMaster $bank_master] getWidth]) / $dbu}]
+set pairs [expr {[llength $banks] / 4}]
+
+set pair_width [expr {2 * $bank_width + $count_channel}]
+set east_column_x [expr {$core_x + $core_width - $east_strip - $bank_width}]
+set west_column_x [expr {$east_column_x - $count_channel - $bank_width - ($pairs - 1) * $pair_width}]
 set upper_y [expr {$core_y + floor(($core_height - $short_height) / $row_height) * $row_height}]
 set lower_y [expr {$upper_y - $short_rows}]
 if {$west_column_x < $level2b_x + $narrow_width + 10.0} {
     utl::warn FLW 901 "count banks at x $west_column_x crowd level 2, which ends at [expr {$level2b_x + $narrow_width}]"
 }
-place_macro -macro_name [find_macro $block u_count_bank0] -location [list $west_column_x $upper_y] -orientation R180
-place_macro -macro_name [find_macro $block u_count_bank1] -location [list $west_column_x $lower_y] -orientation MY
-place_macro -macro_name [find_macro $block u_count_bank2] -location [list $east_column_x $upper_y] -orientation MX
-place_macro -macro_name [find_macro $block u_count_bank3] -location [list $east_column_x $lower_y] -orientation R0
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set west_x [expr {$east_column_x - $count_channel - $bank_width - ($pairs - 1 - $pair) * $pair_width}]
+    set east_x [expr {$east_column_x - ($pairs - 1 - $pair) * $pair_width}]
+    set places [list $west_x $upper_y R180 $west_x $lower_y MY $east_x $upper_y MX $east_x $lower_y R0]
+    foreach bank [lrange $banks [expr {4 * $pair}] [expr {4 * $pair + 3}]] {x y orient} $places {
+        place_macro -macro_name [lindex $bank 1] -location [list $x $y] -orientation $orient
+    }
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -4,22 +4,50 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-LEF_NAMES = (
+CELL_LEFS = (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef",
-    "fakeram_256x64.lef",
-    "fakeram_256x128.lef")
+    "asap7sc7p5t_28_R_1x_220121a.lef")
 LEFT_OUT = ("FILLER", "DECAP", "TAPCELL")
 
 
-def master_sizes():
-    """width and height in um of every cell and macro of the kit's LEFs that the block uses"""
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+def design_name(def_file):
+    """the design that a DEF holds"""
+    with open(def_file) as design:
+        for line in design:
+            if line.startswith("DESIGN "):
+                return line.split()[1]
+    raise SystemExit(f"picture: no design name in {def_file}")
+
+
+def def_masters(def_file):
+    """the masters of a DEF's components"""
+    masters = set()
+    with open(def_file) as design:
+        for line in design:
+            if line.startswith("COMPONENTS"):
+                break
+        for line in design:
+            if line.startswith("END COMPONENTS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"] and len(words) > 2:
+                masters.add(words[2])
+    return masters
+
+
+def master_sizes(*def_files):
+    """width and height in um of every cell of the kit's LEFs and of every macro that the layouts
+    use, each macro from the kit's LEF named after it"""
+    folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    masters = set().union(*(def_masters(def_file) for def_file in def_files))
+    paths = [os.path.join(folder, name) for name in CELL_LEFS]
+    paths += [os.path.join(folder, master + ".lef") for master in sorted(masters)
+              if os.path.isfile(os.path.join(folder, master + ".lef"))]
     sizes = {}
-    for name in LEF_NAMES:
+    for path in paths:
         master = None
-        for line in open(os.path.join(platform, "lef", name)):
+        for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 master = words[1]

@@ -4,8 +4,22 @@ set stage $::env(DEF_STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+
+# macros by the masters of the stage's components, each from the kit's LEF named after it
+set def_file [open $results/$stage.def]
+set masters [dict create]
+while {[gets $def_file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} break
+}
+while {[gets $def_file line] >= 0} {
+    if {[string match "END COMPONENTS*" $line]} break
+    set words [regexp -inline -all {\S+} $line]
+    if {[lindex $words 0] eq "-"} { dict set masters [lindex $words 2] 1 }
+}
+close $def_file
+foreach master [lsort [dict keys $masters]] {
+    if {[file exists $platform/lef/$master.lef]} { read_lef $platform/lef/$master.lef }
+}
 read_def $results/$stage.def
 
 # cells, macros and the power grid

@@ -2,6 +2,18 @@ source $::env(PROJECT_ROOT)/flow/scan_lib.tcl
 
 set block [ord::get_db_block]
 
+# first placement
+# The stitch follows location. A floorplan with every pin fixed makes the flow skip its placement
+# without pins, so the cells are placed here first, against the fixed pins.
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} { incr unplaced }
+}
+if {$unplaced > 0} {
+    global_placement -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 # scan flops by clock domain
 set domains [scan_domains $block]
 

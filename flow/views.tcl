@@ -14,7 +14,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 set source [open $::env(FUNC_SDC)]
-set model_sdc $views/perham_repl_model.sdc
+set model_sdc $views/$::env(DESIGN_NAME)_model.sdc
 set target [open $model_sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} { puts $target $line }
@@ -29,10 +29,10 @@ close $written
 read_sdc $model_sdc
 if {[info exists ::env(VIEWS_TIMER_SETUP)]} { eval $::env(VIEWS_TIMER_SETUP) }
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $views/perham_repl_$corner.spef
+read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name perham_repl_$corner $views/perham_repl_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 
 # abstract
 if {$::env(VIEWS_LEF)} {

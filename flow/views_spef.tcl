@@ -12,4 +12,4 @@ foreach {name ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.
 # The rules hold one model, which serves the slow and the fast corner alike.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEWS_DIR)/perham_repl_$::env(VIEWS_CORNER).spef
+write_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(VIEWS_CORNER).spef

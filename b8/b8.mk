@@ -1,0 +1,80 @@
+# included ahead of the main targets, so the default goal is kept
+b8_layout_default_goal := $(.DEFAULT_GOAL)
+
+# layout of the derivative perham_repl_b8
+# Each stage is the base's, run in the derivative's build folder with its configuration, so that
+# it keeps the base's stage keys. The sources are listed as synthesis lists them, or its key
+# would differ and synthesis would run again.
+B8_PIN_SOURCE = build/flow/final/perham_repl.def
+B8_PIN_TABLE = b8/pins.csv
+B8_FLOW = $(MAKE) --no-print-directory $(B8_VARIABLES) NUM_CORES=$(NUM_CORES) \
+	RTL_FILES="$$(ls $(B8_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
+	PIN_INPUTS="flow/pins_from_table.tcl $(B8_PIN_TABLE)"
+B8_RESULTS = $(B8_DIR)/layout/results/asap7/perham_repl_b8/base
+B8_CHECKS = $(B8_DIR)/checks
+
+.PHONY: b8-floorplan b8-place b8-cts b8-grt b8-route b8-eco b8-final b8-views b8-check b8-check-pins \
+	b8-test-pins b8-pictures b8-pin-table
+
+b8-floorplan: b8-synth
+	@$(B8_FLOW) floorplan
+
+b8-place: b8-floorplan
+	@$(B8_FLOW) place
+
+b8-cts: b8-place
+	@$(B8_FLOW) cts
+
+b8-grt: b8-cts
+	@$(B8_FLOW) grt
+
+b8-route: b8-grt
+	@$(B8_FLOW) route
+
+b8-eco: b8-route
+	@$(B8_FLOW) eco
+
+b8-final: b8-eco
+	@$(B8_FLOW) final
+
+b8-views: b8-final
+	@$(B8_FLOW) views
+
+# floorplan check and spares on the placed design, then the pins of the floorplan
+b8-check: b8-place
+	@status=0; \
+	$(B8_FLOW) check || { status=1; $(B8_FLOW) check-spares SPARES_DEF=$(B8_RESULTS)/3_place.def; }; \
+	$(MAKE) --no-print-directory b8-check-pins || status=1; \
+	exit $$status
+
+# the pins of the floorplan against release 1.2's final layout
+b8-check-pins:
+	@mkdir -p $(B8_CHECKS)
+	@test -s $(B8_RESULTS)/2_floorplan.def || STAGE_RESULTS=$(abspath $(B8_RESULTS)) DEF_STAGE=2_floorplan $(def_command) > /dev/null
+	@python3 checks/pins_check.py $(B8_RESULTS)/2_floorplan.def --reference $(B8_PIN_SOURCE) > $(B8_CHECKS)/pins.txt; \
+		status=$$?; cat $(B8_CHECKS)/pins.txt; exit $$status
+
+# the pin check on a floorplan with one pin moved by a track, which it must name
+B8_TEST_PIN = free_ptr[3]
+b8-test-pins:
+	@rm -rf $(B8_CHECKS)/tests/pins && mkdir -p $(B8_CHECKS)/tests/pins
+	@status=0; \
+	python3 tests/pins_moved_pin.py $(B8_RESULTS)/2_floorplan.def $(B8_CHECKS)/tests/pins/moved.def --pin '$(B8_TEST_PIN)' || exit 1; \
+	if python3 checks/pins_check.py $(B8_CHECKS)/tests/pins/moved.def --reference $(B8_PIN_SOURCE) > $(B8_CHECKS)/tests/pins/check.log 2>&1; then \
+		echo "b8-test-pins: passed a moved pin"; status=1; \
+	elif grep -F 'FAIL: pin $(B8_TEST_PIN) is at' $(B8_CHECKS)/tests/pins/check.log; then \
+		echo "b8-test-pins: failed as it must"; \
+	else \
+		echo "b8-test-pins: stopped without naming the pin, see $(B8_CHECKS)/tests/pins/check.log"; status=1; \
+	fi; \
+	exit $$status
+
+# pictures of one stage, PICTURE_STAGE as for the base
+b8-pictures:
+	@$(B8_FLOW) pictures
+
+# the pin table is committed, and made again here from release 1.2's final layout
+b8-pin-table:
+	python3 flow/pin_table.py --shapes $(B8_PIN_SOURCE) $(B8_PIN_TABLE)
+
+.DEFAULT_GOAL := $(b8_layout_default_goal)
