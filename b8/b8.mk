@@ -69,6 +69,17 @@ b8-test-pins:
 	fi; \
 	exit $$status
 
+# release 1.2's final DEF under the derivative's name, as the start of its frozen check
+# The check reads its start as a netlist of the block that the design names, so only the DESIGN
+# line differs from release 1.2's final DEF.
+B8_FROZEN_START = $(B8_DIR)/frozen/perham_repl_b8.def
+.PHONY: b8-frozen-start
+b8-frozen-start: $(B8_FROZEN_START)
+$(B8_FROZEN_START): $(B8_PIN_SOURCE)
+	@mkdir -p $(dir $@)
+	sed 's/^DESIGN perham_repl ;$$/DESIGN perham_repl_b8 ;/' $< > $@
+	@test "$$(grep -c '^DESIGN perham_repl_b8 ;$$' $@)" = 1 && test "$$(diff $< $@ | grep -c '^[<>]')" = 2
+
 # pictures of one stage, PICTURE_STAGE as for the base
 b8-pictures:
 	@$(B8_FLOW) pictures

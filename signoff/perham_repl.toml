@@ -56,4 +56,4 @@ reason = "read data and error are held while the acknowledge is high"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and again after the clock tree"

@@ -1,0 +1,69 @@
+include = "signoff/perham_repl_b8.limits.toml"
+design = "b8/design.json"
+
+# the derivative with eight count banks, in place of the release 1.2 block
+[files]
+synth = "build/b8/synth/perham_repl_b8.v"
+def = "build/b8/final/perham_repl_b8.def"
+gds = "build/b8/final/perham_repl_b8.gds"
+
+# The start is release 1.2's final DEF with its DESIGN line set to this block's name (make
+# b8-frozen-start), because the check reads the start as a netlist of the block that the design names.
+[frozen]
+start = "build/b8/frozen/perham_repl_b8.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[power]
+workload = "test=workload"
+
+# the project's own target for the derivative, with the added count banks
+[[goal]]
+figure = "cell_area_um2"
+max = 9600
+
+# resets and the APB request handshake
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "each raw reset reaches only the reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_apb_regs.ack"]
+reason = "four-phase request and acknowledge levels, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.req_wide"]
+reason = "the request payload is held from before the request rises until the acknowledge has returned"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ack_rdata", "u_apb_regs.ack_err"]
+reason = "read data and error are held while the acknowledge is high"
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and again after the clock tree"
