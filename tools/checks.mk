@@ -25,7 +25,10 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 # simulator, timer and layout reader
 # The simulator takes its files, top and plusargs from SIM_FILES, SIM_TOP and SIM_ARGS.
 CHECK_SEED ?= 1
-CHECK_SIM = $(shell command -v poppy) sim -nospecify --seed $(CHECK_SEED) -f "$$SIM_FILES" --top "$$SIM_TOP" $$SIM_ARGS
+# bench defines for the block under test, NAME=VALUE each (REPL_TOP for the derivative)
+CHECK_DEFINES ?=
+CHECK_SIM = $(shell command -v poppy) sim -nospecify --seed $(CHECK_SEED) -f "$$SIM_FILES" --top "$$SIM_TOP" $$SIM_ARGS \
+	$(addprefix +define+,$(CHECK_DEFINES))
 CHECK_TIMER = $(shell command -v sta) -no_init -exit
 CHECK_LAYOUT_READER = $(shell command -v openroad) -no_init -exit
 
@@ -83,7 +86,7 @@ check-xprop:
 		grep '^XPROP' $(CHECKS_DIR)/xprop/xprop.log; exit $$status
 
 check-scan:
-	python3 checks/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan --sim '$(CHECK_SIM)' \
+	python3 checks/scan_shift.py $(SCAN_NETLIST) --top $(DESIGN_TOP) --work $(CHECKS_DIR)/scan --sim '$(CHECK_SIM)' \
 		--cells $(CELL_MODELS) --models $(MACRO_MODELS)
 
 # hand-off views against the layout, each model against the block at its corner

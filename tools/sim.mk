@@ -2,6 +2,8 @@
 # make -f tools/sim.mk sim-poppy sim-verilator [SIM_RUNS="workload lists"] [SIM_SEED=2]
 # make -f tools/sim.mk sim-poppy-random [SIM_SEED=2] runs both_reset from a random state of the design
 # make -f tools/sim.mk sim-two-state-async-set shows the two-state fault on one flop
+# make sim-b8-poppy sim-b8-verilator run the bench on the derivative perham_repl_b8, and
+# make sim-b8-occupancy prints the derivative's bank queue histograms over the stress run
 
 SIM_BUILD ?= build/tb
 SIM_TOP ?= perham_repl_tb
@@ -14,8 +16,14 @@ SIM_RUNS ?= workload stress line_rate latency credit lists backpressure preempt 
 SIM_SEED ?= 1
 SIM_PERIOD ?= 1.1198
 SIM_THREADS ?= 8
+# bench defines, NAME=VALUE each: REPL_TOP (module under test), REPL_COUNT_BANKS (4 or 8),
+# REPL_BANK_QUEUE (bank queue entries) and REPL_WALK_SLOTS (walks read ahead in each class)
+SIM_DEFINES ?=
+SIM_DEFINE_ARGS = $(addprefix +define+,$(SIM_DEFINES))
+SIM_DUT = $(or $(patsubst REPL_TOP=%,%,$(filter REPL_TOP=%,$(SIM_DEFINES))),perham_repl)
 
-.PHONY: sim-poppy sim-poppy-random sim-verilator sim-two-state-async-set
+.PHONY: sim-poppy sim-poppy-random sim-verilator sim-two-state-async-set sim-b8-poppy sim-b8-verilator \
+	sim-b8-occupancy
 
 # each run compiles and simulates at once
 sim-poppy:
@@ -25,7 +33,7 @@ sim-poppy:
 	for run in $(SIM_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
-	    +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/poppy/$$run.log 2>&1; \
+	    $(SIM_DEFINE_ARGS) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/poppy/$$run.log 2>&1; \
 	  rc=$$?; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $(SIM_BUILD)/poppy/$$run.log | tail -n 1); \
@@ -40,7 +48,7 @@ sim-poppy-random:
 	@printf '%s\n' $(SIM_TB) $(SIM_RTL) $(SIM_KIT_CELLS) > $(SIM_BUILD)/poppy/files.f
 	@start=$$(date +%s.%N); \
 	poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
-	  --two-state=random:$(SIM_SEED) --two-state-module perham_repl \
+	  --two-state=random:$(SIM_SEED) --two-state-module $(SIM_DUT) $(SIM_DEFINE_ARGS) \
 	  +test=both_reset +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/poppy/both_reset_random.log 2>&1; \
 	rc=$$?; \
 	end=$$(date +%s.%N); \
@@ -50,7 +58,7 @@ sim-poppy-random:
 
 sim-verilator:
 	@mkdir -p $(SIM_BUILD)/verilator
-	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) \
+	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) $(SIM_DEFINE_ARGS) \
 	  -Mdir $(SIM_BUILD)/verilator/obj -o Vtb $(SIM_TB) $(SIM_RTL) $(SIM_VERILATOR_CELLS) $(SIM_KIT_CELLS) \
 	  > $(SIM_BUILD)/verilator/build.log 2>&1
 	@status=0; \
@@ -77,3 +85,31 @@ sim-two-state-async-set:
 	echo "four-state: $${four:-no verdict}"; \
 	echo "two-state:  $${two:-no verdict}"; \
 	case "$$four $$two" in "ASYNC SET PASS"*" ASYNC SET PASS"*) exit 0;; *) exit 1;; esac
+
+# the derivative, from the sources that b8-sources makes
+SIM_B8_SRC ?= build/b8/src
+SIM_B8_DEFINES = REPL_TOP=perham_repl_b8 REPL_COUNT_BANKS=8 REPL_BANK_QUEUE=10 REPL_WALK_SLOTS=3
+SIM_B8_VARIABLES = SIM_BUILD=build/tb-b8 SIM_DEFINES="$(SIM_B8_DEFINES)" \
+	SIM_TB="$(SIM_B8_SRC)/tb/repl_model_pkg.sv $(SIM_B8_SRC)/tb/perham_repl_tb.sv" \
+	SIM_RTL="$(SIM_B8_SRC)/rtl/*.sv $(SIM_B8_SRC)/models/*.sv"
+
+sim-b8-poppy sim-b8-verilator: b8-sources
+	@$(MAKE) --no-print-directory -f tools/sim.mk $(patsubst sim-b8-%,sim-%,$@) $(SIM_B8_VARIABLES)
+
+# bank queue levels in every cycle out of reset, from a monitor bound into each count bank
+SIM_OCCUPANCY_RUNS ?= stress
+SIM_OCCUPANCY_BUILD = build/tb-b8/occupancy
+
+sim-b8-occupancy: b8-sources
+	@mkdir -p $(SIM_OCCUPANCY_BUILD)
+	@printf '%s\n' $(SIM_B8_SRC)/tb/repl_model_pkg.sv $(SIM_B8_SRC)/tb/perham_repl_tb.sv tb/bank_occupancy.sv \
+	  $(SIM_B8_SRC)/rtl/*.sv $(SIM_B8_SRC)/models/*.sv $(SIM_KIT_CELLS) > $(SIM_OCCUPANCY_BUILD)/files.f
+	@status=0; \
+	for run in $(SIM_OCCUPANCY_RUNS); do \
+	  poppy sim -f $(SIM_OCCUPANCY_BUILD)/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    $(addprefix +define+,$(SIM_B8_DEFINES)) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_OCCUPANCY_BUILD)/$$run.log 2>&1 || status=1; \
+	  printf '%-14s %s\n' $$run "$$(grep '^BENCH' $(SIM_OCCUPANCY_BUILD)/$$run.log | tail -n 1)"; \
+	  grep '^OCCUPANCY' $(SIM_OCCUPANCY_BUILD)/$$run.log || status=1; \
+	done; \
+	exit $$status
