@@ -1,6 +1,6 @@
 --- a/tb/perham_repl_tb.sv
 +++ b/tb/perham_repl_tb.sv
-@@ -2000,10 +2000,24 @@
+@@ -2039,10 +2039,24 @@
      apb_check(REG_QUEUE_INDEX, 0, "QUEUE_INDEX after the second APB reset");
    endtask
  
@@ -29,7 +29,7 @@
      realtime start;
      realtime period;
      realtime step;
-@@ -2030,15 +2044,35 @@
+@@ -2069,15 +2083,35 @@
      #(APB_SKEW_NS);
      apb_free_time = $realtime;
      fork
@@ -68,7 +68,7 @@
    task automatic test_registers();
      logic [31:0] data;
      int head;
-@@ -2147,7 +2181,7 @@
+@@ -2186,7 +2220,7 @@
        int clear_lead;
        clear_lead = -1;
        for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
@@ -77,7 +77,7 @@
          if (data > 1) fail($sformatf("ERR_CREDIT reads %0d with one event", data));
          if (data == 0 && clear_lead < 0) clear_lead = lead;
          if (data == 1 && clear_lead >= 0)
-@@ -2164,14 +2198,15 @@
+@@ -2203,14 +2237,15 @@
          for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
            for (int k = 0; k < 2; k++) manual_return_q.push_back(return_t'{0, 127, 1});
            cycles(8);
@@ -98,7 +98,7 @@
          end
        end
      end
-@@ -2225,6 +2260,113 @@
+@@ -2264,6 +2299,113 @@
      check_credit(0, error ? 0 : 555);
    endtask
  
@@ -212,7 +212,7 @@
    function automatic void bench_init();
      foreach (auto_return_off[q]) auto_return_off[q] = 0;
      foreach (ceiling_until[q]) begin
-@@ -2296,8 +2438,14 @@
+@@ -2337,8 +2479,14 @@
        "preempt": test_preempt();
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();

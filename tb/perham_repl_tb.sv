@@ -1,5 +1,23 @@
 `timescale 1ns/1ps
 
+// design under test and its count banks
+`ifndef REPL_TOP
+`define REPL_TOP perham_repl
+`endif
+
+`ifndef REPL_COUNT_BANKS
+`define REPL_COUNT_BANKS 4
+`endif
+
+`ifndef REPL_BANK_QUEUE
+`define REPL_BANK_QUEUE 8
+`endif
+
+// walks of a class that the first list level reads ahead for the second
+`ifndef REPL_WALK_SLOTS
+`define REPL_WALK_SLOTS 2
+`endif
+
 module perham_repl_tb;
 
   import repl_model_pkg::*;
@@ -43,7 +61,7 @@ module perham_repl_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  perham_repl dut (
+  `REPL_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .desc_valid(desc_valid),
@@ -177,6 +195,7 @@ module perham_repl_tb;
   int copies_taken = 0;
   int decs_taken = 0;
   int descs_taken = 0;
+  int decs_refused = 0;
 
   // copies and returns of one queue in each cycle of a window
   bit window_on = 0;
@@ -237,11 +256,28 @@ module perham_repl_tb;
     owned_total = 0;
   endfunction
 
+  // count banks, each word address naming one word in every bank
+  localparam int COUNT_BANKS = `REPL_COUNT_BANKS;
+  localparam int COUNT_WORDS = 256;
+  localparam int COUNT_GROUP = POINTERS / COUNT_WORDS;
+
+  localparam int BANK_QUEUE_ENTRIES = `REPL_BANK_QUEUE;
+
+  // A class held by credit keeps five or six descriptors in its class queue, the walks that the first
+  // level has read ahead, and two or three walks with a copy pending. The third pending walk needs two
+  // walks waiting for the second level: behind another class's walk, or with a descriptor in every
+  // cycle once the first level reads ahead more than two.
+  localparam int WALK_SLOTS = `REPL_WALK_SLOTS;
+  localparam int HELD_EVERY_SECOND = 5 + WALK_SLOTS + 2;
+  localparam int HELD_EVERY_CYCLE = 6 + WALK_SLOTS + (WALK_SLOTS > 2 ? 3 : 2);
+  localparam int HELD_BEHIND_WALK = 6 + WALK_SLOTS + 3;
+
   function automatic int count_bank(int p);
+    if (COUNT_BANKS == 8) return ((p >> 1) ^ (p >> 4) ^ (p >> 7) ^ (p >> 10)) & 7;
     return ((p >> 2) ^ (p >> 4) ^ (p >> 6) ^ (p >> 8) ^ (p >> 10)) & 3;
   endfunction
 
-  // mode 0 free-list order, 1 random, 2 aligned to 16, 3 single pointers of bank 0
+  // mode 0 free-list order, 1 random, 2 aligned to a group, 3 single pointers of bank 0
   function automatic int allocate(int segments, int mode);
     int head;
     int tries;
@@ -257,8 +293,9 @@ module perham_repl_tb;
       end
       return -1;
     end
-    for (tries = 0; tries < 200; tries++) begin
-      head = mode == 2 ? 16 * rnd(POINTERS / 16) : rnd(POINTERS);
+    // bank 0 holds one pointer in COUNT_BANKS, so mode 3 draws in proportion
+    for (tries = 0; tries < (mode == 3 ? 50 * COUNT_BANKS : 200); tries++) begin
+      head = mode == 2 ? COUNT_GROUP * rnd(POINTERS / COUNT_GROUP) : rnd(POINTERS);
       if (mode == 3 && count_bank(head) != 0) continue;
       clear = 1;
       for (int i = 0; i < segments; i++)
@@ -557,6 +594,7 @@ module perham_repl_tb;
     desc_transfer = desc_valid && s_desc_ready === 1'b1;
     copy_transfer = s_copy_valid === 1'b1 && copy_ready;
     dec_transfer = dec_valid && s_dec_ready === 1'b1;
+    if (dec_valid && !dec_transfer) decs_refused++;
     free_transfer = s_free_valid === 1'b1 && free_ready;
 
     if (core_gated(cyc - 1) && (desc_transfer || copy_transfer || dec_transfer || free_transfer))
@@ -1190,7 +1228,7 @@ module perham_repl_tb;
     // class 3 stalls on a queue with no limit until its class queue fills
     for (int k = 0; k < 4; k++) offer_wait(1, 0, 1);
     wait_copies(0, 4, 2000, "class 0 before the stall");
-    fill_held_class(2, 3, 0, 0, 9, "one record, every second cycle", accepted, waiting);
+    fill_held_class(2, 3, 0, 0, HELD_EVERY_SECOND, "one record, every second cycle", accepted, waiting);
     if (copies_in_class[3] != 0) fail("class 3 copy left with no limit written");
     void'(offer(1, 0, 1, 0));
     earlier = copies_in_class[0];
@@ -1216,7 +1254,7 @@ module perham_repl_tb;
     flush_lists();
 
     earlier = copies_in_class[3];
-    fill_held_class(6, 3, 1, 0, 10, "one record, every cycle", accepted, waiting);
+    fill_held_class(6, 3, 1, 0, HELD_EVERY_CYCLE, "one record, every cycle", accepted, waiting);
     set_limit(14, 1000);
     wait_copies(3, earlier + accepted + waiting, 3000, "class 3 after the every-cycle fill");
     drain(3000, "every-cycle fill");
@@ -1237,7 +1275,7 @@ module perham_repl_tb;
     @(negedge core_clk);
     void'(offer(9, 0, 1, 0));
     wait_copies(0, start + 2, 200, "class 0 walk ahead of the fill");
-    fill_held_class(8, 3, 1, 1, 11, "one record behind a class 0 walk", accepted, waiting);
+    fill_held_class(8, 3, 1, 1, HELD_BEHIND_WALK, "one record behind a class 0 walk", accepted, waiting);
     set_limit(16, 1000);
     wait_copies(3, earlier + accepted + waiting, 3000, "class 3 after the fill behind class 0");
     drain(3000, "fill behind class 0");
@@ -1599,7 +1637,7 @@ module perham_repl_tb;
 
     // one bank takes every set and every decrement, each to another word
     tx_delay = 0;
-    gen_pointer_cap = 256;
+    gen_pointer_cap = POINTERS / COUNT_BANKS / 4;
     generator(80, 81, 4'b1111, 1, 1, 3);
     cycles(2500);
     gen_on = 0;
@@ -1626,16 +1664,18 @@ module perham_repl_tb;
     wait (!writer_running);
     drain(12000, "backpressure");
 
-    // first copies whose sets wait behind a full bank
+    // first copies whose sets wait behind a full bank, the sets arriving as bank 0's queue fills or later
     make_list(90, 1, 0, 15);
     make_list(91, 1, 0, 15);
     flush_lists();
-    for (int round = 0; round < 24; round++) set_behind_full_bank(4 + round % 4, 2 + (round / 4) % 2, 12 + 4 * (round / 8));
+    for (int round = 0; round < 24; round++)
+      set_behind_full_bank(4 + round % 4, 2 + (round / 4) % 2, BANK_QUEUE_ENTRIES * (3 + round / 8) / 2);
   endtask
 
   // one free pointer of a bank, for a single-segment packet
   function automatic int allocate_in_bank(int bank);
     int head;
+    if (bank < 0 || bank >= COUNT_BANKS) return -1;
     for (int tries = 0; tries < 1000; tries++) begin
       head = rnd(POINTERS);
       if (count_bank(head) == bank && !owned[head]) begin
@@ -1649,34 +1689,50 @@ module perham_repl_tb;
 
   // long sets and decrements of zero counts fill the banks, so the set of a class 1 packet waits behind
   // `ahead` others; the egress sends that packet's decrement first, and it must still follow the set.
-  // The number of long packets moves the packet's place in the set queue from round to round.
+  // The number of long packets moves the packet's place in the set queue from round to round. The burst
+  // sends each decrement to another word of bank 0, so that each one misses, and is sized on that bank's
+  // queue. The sets ahead go to the other banks.
+  localparam int BURST_MAX = 3 * BANK_QUEUE_ENTRIES;
+  localparam int BURST_MIN = 3 * BANK_QUEUE_ENTRIES / 2;
+
   task automatic set_behind_full_bank(int long_packets, int ahead, int lead);
-    bit word_used[POINTERS / 16];
+    bit word_used[COUNT_WORDS];
     int burst;
     int head;
+    int refused;
     tx_delay = 0;
     copy_ready_pct = 100;
     free_ready_pct = 100;
     for (int k = 0; k < long_packets; k++) offer_wait(90, 3, 63, 1);
     burst = 0;
+    refused = decs_refused;
     foreach (word_used[w]) word_used[w] = 0;
-    for (int p = 0; p < POINTERS && burst < 24; p++) begin
-      if (count_bank(p) == 0 && count_model[p] == 0 && !owned[p] && !free_due[p] && !word_used[p / 16]) begin
-        word_used[p / 16] = 1;
+    for (int p = 0; p < POINTERS && burst < BURST_MAX; p++) begin
+      if (count_bank(p) == 0 && count_model[p] == 0 && !owned[p] && !free_due[p] &&
+          !word_used[p / COUNT_GROUP]) begin
+        word_used[p / COUNT_GROUP] = 1;
         dec_q.push_back(p);
         burst++;
       end
     end
-    if (burst < 12) fail($sformatf("bench: only %0d zero counts in bank 0 for the burst", burst));
+    if (burst < BURST_MIN) fail($sformatf("bench: only %0d zero counts in bank 0 for the burst", burst));
     cycles(lead);
     for (int k = 0; k < ahead; k++) begin
-      head = allocate_in_bank(1 + k % 3);
-      desc_q.push_back(make_desc(head, 1, 90, 3, 64, random_meta()));
+      head = allocate_in_bank(1 + k % (COUNT_BANKS - 1));
+      if (head < 0) fail("bench: no free pointer outside bank 0 for a set ahead");
+      else desc_q.push_back(make_desc(head, 1, 90, 3, 64, random_meta()));
     end
     head = allocate_in_bank(1);
+    if (head < 0) begin
+      fail("bench: no free pointer in bank 1 for the class 1 set");
+      return;
+    end
     jump_head = head;
     desc_q.push_back(make_desc(head, 1, 91, 1, 64, random_meta()));
     drain(1500, $sformatf("class 1 set behind %0d others", ahead));
+
+    // a burst that never holds dec_ready low has spread over the banks, so count_bank is not the design's
+    if (decs_refused == refused) fail("bench: dec_ready never fell under the burst into bank 0");
     jump_head = -1;
     tx_delay = 3;
   endtask
@@ -2265,6 +2321,8 @@ module perham_repl_tb;
   initial begin
     bench_init();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (COUNT_BANKS != 4 && COUNT_BANKS != 8)
+      fail($sformatf("bench: REPL_COUNT_BANKS is %0d, not 4 or 8", COUNT_BANKS));
     void'($value$plusargs("seed=%d", seed));
     rng_seed(seed);
 

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef REPL_TOP
+`define REPL_TOP perham_repl
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -20,7 +24,7 @@ module scan_shift_tb;
   wire apb_pready;
   wire apb_pslverr;
 
-  perham_repl dut (
+  `REPL_TOP dut (
     .core_clk(clk),
     .core_rst_n(1'b1),
     .desc_valid(1'b0),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef REPL_TOP
+`define REPL_TOP perham_repl
+`endif
+
 module xprop_tb;
 
   localparam real CORE_HALF_NS = 0.5599;
@@ -25,7 +29,7 @@ module xprop_tb;
   wire apb_pslverr;
   wire [7:0] scan_out;
 
-  perham_repl dut (
+  `REPL_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .desc_valid(1'b0),
