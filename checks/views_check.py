@@ -5,6 +5,8 @@ import re
 import subprocess
 import sys
 
+from flow_config import config_value
+
 PORTS = ["desc_data[0]", "desc_valid", "desc_ready", "copy_data[0]", "copy_valid", "copy_ready",
          "credit_queue[0]", "dec_ptr[0]", "dec_ready", "free_ptr[0]", "free_ready", "apb_pwdata[0]",
          "apb_prdata[0]"]
@@ -120,11 +122,6 @@ def planned_sides(path):
                                   open(path).read()):
         patterns += [(re.compile(re.escape(name).replace(r"\*", ".*") + "$"), SIDES[side]) for name in names.split()]
     return patterns
-
-
-def config_value(path, name):
-    match = re.search(r"^export\s+" + name + r"\s*\??=\s*(\S+)", open(path).read(), re.M)
-    return match.group(1) if match else None
 
 
 def edge_of(box, die):
