@@ -14,9 +14,16 @@ CI_MODES ?= func constraints/func.sdc shift constraints/shift.sdc
 CI_FLOW_SETTINGS ?=
 
 CI_STEPS = ci-place ci-gate equiv-placed ci-early ci-floorplan
+CI_B8_STEPS = ci-b8-signoff ci-b8-place ci-b8-gate ci-b8-floorplan
+
+# the derivative in a build folder of its own
+CI_B8_BUILD ?= build/ci-b8
+CI_B8_RESULTS = $(CI_B8_BUILD)/layout/results/asap7/perham_repl_b8/base
+CI_B8_SIGNOFF ?= build/signoff-ci-b8
 CI_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: test ci-flow ci-signoff ci-place ci-gate ci-early ci-floorplan test-ci-checks
+.PHONY: test ci-flow ci-signoff ci-place ci-gate ci-early ci-floorplan test-ci-checks ci-b8-signoff ci-b8-place \
+	ci-b8-gate ci-b8-floorplan
 
 # every step runs, also after a failed one, and the count closes the output
 ci_run_steps = passed=0; failed=0; \
@@ -30,7 +37,7 @@ ci_run_steps = passed=0; failed=0; \
 	test $$failed -eq 0
 
 test:
-	@$(call ci_run_steps,ci-signoff $(CI_STEPS))
+	@$(call ci_run_steps,ci-signoff $(CI_STEPS) $(CI_B8_STEPS))
 
 ci-flow:
 	@$(call ci_run_steps,$(CI_STEPS))
@@ -56,6 +63,25 @@ ci-early:
 
 ci-floorplan:
 	$(CI_MAKE) BUILD_DIR=$(CI_BUILD) NUM_CORES=$(NUM_CORES) $(CI_FLOW_SETTINGS) check
+
+# the derivative's bench, its flow through placement, the gate and the floorplan check
+ci-b8-signoff:
+	$(CI_MAKE) b8-sources
+	signoff run signoff/perham_repl_b8.toml --only lock,design,bench,coverage,mutants --out $(CI_B8_SIGNOFF)
+
+ci-b8-place:
+	$(CI_MAKE) b8-place B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
+
+ci-b8-gate:
+	@rm -f $(CI_B8_RESULTS)/$(CI_PLACED_STAGE).def $(CI_B8_RESULTS)/$(CI_PLACED_STAGE).v
+	@env -u FLOW_SCAN_FREE GATE_RESULTS=$(abspath $(CI_B8_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
+		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(CI_B8_BUILD)/synth/perham_repl_b8.v)" \
+		$(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) flow/placed_gate.tcl \
+		> $(CI_B8_BUILD)/placed_gate.log 2>&1; status=$$?; \
+		grep -E '^GATE|^(Error|\[ERROR)' $(CI_B8_BUILD)/placed_gate.log; exit $$status
+
+ci-b8-floorplan:
+	$(CI_MAKE) b8-check B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
 
 # the gate and the equivalence check on bad inputs, where each must fail with its own verdict
 # The constraint and netlist cases use the placed design of build/ci, so ci-place runs first.
