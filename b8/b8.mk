@@ -40,11 +40,10 @@ b8-final: b8-eco
 b8-views: b8-final
 	@$(B8_FLOW) views
 
-# floorplan check and spares on the placed design, then the pins of the floorplan
+# floorplan check and spares on the placed design
 b8-check: b8-place
 	@status=0; \
 	$(B8_FLOW) check || { status=1; $(B8_FLOW) check-spares SPARES_DEF=$(B8_RESULTS)/3_place.def; }; \
-	$(MAKE) --no-print-directory b8-check-pins || status=1; \
 	exit $$status
 
 # the pins of the floorplan against release 1.2's final layout
@@ -88,10 +87,16 @@ b8_signoff_run = signoff run signoff/perham_repl_b8.toml --out $(B8_SIGNOFF_OUT)
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(B8_CHECK_VARIABLES) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory b8-check || status=1;
+	$(MAKE) --no-print-directory b8-check || status=1; \
+	$(MAKE) --no-print-directory b8-check-pins || status=1;
 .PHONY: b8-signoff
 b8-signoff: b8-views b8-frozen-start
 	@status=0; $(b8_signoff_run) exit $$status
+
+# picture of the final derivative for the README
+.PHONY: b8-layout-picture
+b8-layout-picture:
+	$(PYTHON_EXE) flow/layout_picture.py $(B8_DIR)/final/perham_repl_b8.def doc/layout_b8.png
 
 # pictures of one stage, PICTURE_STAGE as for the base
 b8-pictures:
