@@ -179,3 +179,72 @@ layout run that covers it.
      - Groups of 11 instances with one shared tie-high and tie-low cell, about 1% of cell area, placed
        after the floorplan's utilization is measured.
      - the spare report and the instance count at sign-off (r15)
+
+The derivative ``perham_repl_b8`` was reviewed against the requirements, the whole plan, its locked
+limits and the built base design (R23 to R27). R28 was found by the derivative's first stress run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - At one descriptor per cycle each of eight banks runs at half load, but ``dec_ready`` and the range
+       room are shared and fall when any bank passes 6 of 8 entries. Some bank of eight holds four or
+       more operations in about 5% of cycles and five or more in about 1%, so the stress run takes
+       roughly 95 to 99% against the goal of 99.9.
+     - high
+     - Queues sized from the fullest of the eight banks: 10 entries of kind, word and lane, with the
+       extents and values of range operations in a 5-entry queue of their own. Ready stays high until a
+       bank holds seven operations.
+     - the stress run's four figures, random and aligned heads, as locked goals of the derivative (r20)
+   * - R24
+     - Eight two-count banks add about 1,436 flops over four (523 um2 as scan flops before any
+       multiplexer, clock or hold cell), against 460 um2 of headroom to 9,200 um2 and 3,193 instances
+       to 56,000. On the frozen core the starting utilization moves from 52.98% to about 54.8%, outside
+       the base's 53% band.
+     - high
+     - Targets from the added state: at most 9,600 um2 and 58,000 instances, with the growth counted
+       from the first synthesis. The derivative's starting utilization is judged on the release 1.2
+       outline and held to at most 56%.
+     - the cell report and the floorplan check of the derivative at its first synthesis (r19) and at
+       sign-off (r20)
+   * - R25
+     - The pin script fixes only ``core_clk``, and the pin placer orders every other pin from each run's
+       placement, so the derivative's ``dec_``, ``free_``, ``copy_`` and ``desc_`` pins land elsewhere
+       and the frozen items ``pins`` and ``pin_order`` fail against the release 1.2 DEF.
+     - high
+     - The derivative places every pin from release 1.2's pin table and fixes it before placement. The
+       base's pin script is unchanged.
+     - the derivative's frozen check (ports, pins, pin order, outline against the release 1.2 DEF) and
+       ``make b8-check-pins`` (r20)
+   * - R26
+     - The freed-pointer path already takes its limit of 5 cycles in release 1.2, and the derivative's
+       8-way bank select and 8-to-1 merge span two channels about 36 um apart. A register added there
+       gives 6 cycles.
+     - high
+     - No register on the freed-pointer path. The bank select and the merge with its take signal each
+       close in one cycle, and both are named paths from the first placement.
+     - the ``latency`` run on the derivative (at most 7 and 5 cycles) and the named paths in the placed
+       timing report (r19)
+   * - R27
+     - The 6-bit error accumulator sums four banks' error pulses and holds below 60. Eight banks of deeper
+       queues can hold more zero-count decrements behind long sets than that, so the sum wraps and error
+       events are lost.
+     - medium
+     - The accumulator is sized from banks times (queue depth + 2), 7 bits for 96, and its bound
+       assertion is derived from the same figure.
+     - the ``backpressure`` run with zero-count decrements behind long sets on the derivative, with the
+       error counter checked against the model (r20)
+   * - R28
+     - With the banks never full, the stress run reaches 98.68%: the first list level holds two walks of
+       a class, a started walk frees its slot three cycles later, so one class alone starts two walks in
+       three cycles and the second level starves when the other class queues are empty.
+     - high
+     - Three walk slots per class in the derivative. A held class then holds one or two descriptors
+       more, which the interface specification gives.
+     - the stress run's four figures and the ``credit`` run's held-class counts on the derivative (r20)

@@ -349,7 +349,8 @@ each, decrements of whole copies in the order in which copies left, and ``free_r
 takes a copy and a decrement in at least 99.9% of cycles. With one copy per descriptor, offered in two of every three
 cycles (the port's minimum-size packet rate), it takes at least 99.9% of the descriptors and decrements
 offered. At one descriptor in every cycle with one copy each it takes about 80% of them, because every
-copy then needs a set and a decrement of the single-port count banks.
+copy then needs a set and a decrement of the single-port count banks. The derivative
+``perham_repl_b8`` takes at least 99.9% in that case too (section "Derivative perham_repl_b8").
 
 Latency
 ~~~~~~~
@@ -553,3 +554,65 @@ Requests that meet
      - all are freed, in a free order
    * - APB access to core state during a core reset
      - ``PSLVERR``, not performed
+
+Derivative ``perham_repl_b8``
+-----------------------------
+
+``perham_repl_b8`` has the ports of ``perham_repl`` exactly, with the same formats, registers and
+rules. It differs in four ways that can be seen at the ports.
+
+- One-copy descriptors offered in every cycle are taken in at least 99.9% of cycles, and their
+  decrements too, at random and at aligned buffer heads (the ``stress`` run). The other rates are those
+  of ``perham_repl``.
+- The error counters behave as in release 1.2.1: an event in the cycle of the clearing write counts
+  after the clear, and a core reset wins over both (table "Error counter after a clearing write").
+- The first list level reads up to three walks of a class ahead, so a class held by credit holds one or
+  two descriptors more than the table in "Descriptors and walks" gives.
+- The counts are kept in eight banks of two counts a word, which changes which decrements meet in a
+  bank and so how long ``dec_ready`` stays high under pressure on one bank.
+
+.. list-table:: Descriptors held by a class stalled on credit
+   :header-rows: 1
+
+   * - list of the held class
+     - descriptors offered
+     - ``perham_repl``
+     - ``perham_repl_b8``
+   * - one entry, one record
+     - in every second cycle
+     - 9
+     - 10
+   * - one entry, one record
+     - in every cycle
+     - 10
+     - 12
+   * - eight entries, one record each
+     - in every second cycle
+     - 6
+     - 6
+   * - one entry, one record
+     - one, then in every cycle while a class 0 walk of 40 copies holds the second level
+     - 11
+     - 12
+
+Verification that aims at one bank needs the bank of a pointer ``p``. With ``g = p[11:4]``, the word
+address is ``g`` in both blocks, and the bank and lane are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - bank
+     - lane
+   * - ``perham_repl``
+     - ``p[3:2] ^ g[1:0] ^ g[3:2] ^ g[5:4] ^ g[7:6]``
+     - ``p[1:0]``
+   * - ``perham_repl_b8``
+     - ``p[3:1] ^ g[2:0] ^ g[5:3] ^ {0, g[7:6]}``
+     - ``p[0]``
+
+Each bank queue of ``perham_repl_b8`` holds 10 operations, of which 5 may be sets or corrections.
+``dec_ready`` and the set and correction readies fall while any bank could not take a decrement and a
+range operation in each cycle until they are next updated. The latency limits are those of
+``perham_repl`` (7 cycles to the first copy, 5 to a freed pointer).
+

@@ -184,10 +184,10 @@ this case with single-segment packets at random and at aligned pointers, and pri
 taken per cycle of the window. The miss is listed in ``signoff/pending``. Packets of several segments
 are limited by the decrement rate, not by this block.
 
-Open item: eight count banks in place of four would give eight accesses per cycle, enough for a set and
-a decrement of every copy at one descriptor per cycle with room for bank conflicts. It costs four more
-256x64 macros (2,809 um2, 40% more macro area), a wider bank hash and a new floorplan, so it needs a
-change of the frozen RTL and outline and is not taken in this release.
+Eight count banks give eight accesses per cycle, enough for a set and a decrement of every copy at one
+descriptor per cycle with room for bank conflicts. The frozen block keeps its four banks, and the
+derivative ``perham_repl_b8`` (section "Derivative perham_repl_b8") has eight banks of the kit's 256x32
+macro in the same macro area and carries the rate.
 
 Clocks, resets and modes
 ------------------------
@@ -600,3 +600,143 @@ time by three manufacturability rules:
 
 The core clock enters on the south edge. The SRAM clock pins hang on the register tree. Static IR drop is
 at most 3% per rail, with 2.0 mW for each 256x64 macro and 3.5 mW for each 256x128 macro.
+
+Derivative ``perham_repl_b8``
+-----------------------------
+
+``perham_repl_b8`` is a second block built from the same repository, which the chip can put in place
+of ``perham_repl`` with no other change. Its ports, pin shapes, pin order and outline are those of
+release 1.2, and it carries release 1.2.1's error counters. It exists for the one target that the base
+misses, the sustained rate of one-copy lists at one descriptor per cycle: the four single-port banks
+of the base spend all four accesses of a cycle on the set and the decrement of each copy. The kit's
+``fakeram7_256x32`` (8.36 x 42 um, the same 218 ps read, pins on its west edge) gives eight banks with
+the same 65,536 bits in the same macro area, and so eight accesses per cycle, of which a set and a
+decrement of every copy take half.
+
+The derivative is the release 1.2.1 sources with a patch, ``b8/rtl.patch``, and one module of its own
+(``b8/rtl/sram_256x32.sv``). Make applies both to a copy under ``build/b8/src``, so that no file of the
+base changes. The patch changes the count bank, the reference counter, the entry walker's walk slots
+and the top's name.
+
+.. list-table:: Count banks
+   :header-rows: 1
+
+   * - item
+     - ``perham_repl``
+     - ``perham_repl_b8``
+   * - banks
+     - 4 x ``fakeram_256x64``
+     - 8 x ``fakeram7_256x32`` (``u_count_bank0`` to ``u_count_bank7``)
+   * - counts in a word
+     - 4, lane ``p[1:0]``
+     - 2, lane ``p[0]``
+   * - word address
+     - ``g = p[11:4]``
+     - ``g = p[11:4]``
+   * - bank
+     - ``p[3:2] ^ g[1:0] ^ g[3:2] ^ g[5:4] ^ g[7:6]``
+     - ``p[3:1] ^ g[2:0] ^ g[5:3] ^ {0, g[7:6]}``
+   * - operation queue
+     - 8 entries of 37 bits
+     - 10 entries of 11 bits, and 5 extents of 23 bits
+   * - error accumulator
+     - 6 bits, below 60
+     - 7 bits, below 96
+
+In both blocks the words of an aligned group of 16 pointers lie in different banks, so a range
+operation gives each bank at most one word of each group it covers, and a packet of up to 16 segments
+reaches every bank at most once.
+
+Bank queues
+~~~~~~~~~~~
+
+A decrement needs only its word and lane, so the queue entry holds the kind, the word address and the
+lane (11 bits). Sets and corrections keep their extent (word count and first and last lane masks) and
+value in a second queue of 5 entries, in the order of their entries, and the head operation takes its
+extent from there. Both queues, the holding register, the tag and the modify stage load through clock
+gates, which saves their load multiplexers.
+
+``dec_ready`` and the range room are registered and shared by every bank, so the queues are sized from
+the fullest of the eight banks, not from the mean load. As in the base, ready stays high while every
+bank can take the operations already accepted, one decrement and one range operation, which is two
+entries below the depth. The stress run at one descriptor per cycle loads each bank to one half. The
+fullest bank's count of queued and accepted operations, in the stress run of five seeds with 12-entry
+queues, reached 9 in 0.15% of cycles in the worst seed and 10 in 0.01%, against 7 and 8 being
+reached in 1% and 0.3% of cycles. A 10-entry queue keeps ready high until a bank holds seven operations,
+and the extent queue of 5 keeps the range room high until a bank holds four sets. The stress figures of
+that choice over the same five seeds were 99.94 to 100% for every rate, against 99.96 to 100% with 11
+entries and 6 extents.
+
+Every queued, current and modified operation of a bank can be a decrement of a zero count, so up to 8
+x (10 + 2) = 96 error pulses can wait for the error counter. The accumulator is 7 bits wide, and an
+assertion holds it below 96.
+
+The freed-pointer path keeps its register stages. The bank select of a decrement decodes three bits
+into eight enables in the boundary stage, and the merge of the eight free stages takes one cycle with
+its take signal, as in the base. Both are named paths in the placed timing report.
+
+Walk slots
+~~~~~~~~~~
+
+With the banks never full, the first simulation of the derivative still reached only 98.68% in the
+stress run. The first list level holds two walks of a class for the second level, and a walk that it
+starts is seen by the second level two cycles later and releases its slot a cycle after that. One
+class alone therefore starts two walks in three cycles, and when the other class queues are empty the
+second level has nothing to read. The stress run of the first netlist (11,469 cycles, traced with a
+monitor bound into both levels) had 131 cycles in which the second level had work but issued nothing,
+and in 130 of them every class with a queued descriptor had both walk slots taken. The derivative gives
+each class three walk slots, which is 4 x 107 flops behind the existing clock gates, and reached 100%
+in the same run. A held class then holds one or two descriptors more (interface specification, section
+"Derivative perham_repl_b8").
+
+Size
+~~~~
+
+The first synthesis of the derivative, with 12-entry queues of full width, a 6-entry value queue and
+no clock gates on the bank storage, gave 53,390 cells and 8,248.6 um2 of logic, 1,127.3 um2 and 1,810
+flops over the base, and 57.35% starting utilization, 61,403 instances and 10,037.2 um2 of cell area
+after routing (run r19). The queue entries without their values, the extent queue, the clock gates and
+the depths above took that to 46,900 cells and 7,716.4 um2, 595.1 um2 and 1,654 flops over the base,
+with the third walk slot included.
+
+The flops of each part are counted from the RTL's widths, and the rest is the difference to the
+synthesized total.
+
+.. list-table:: Flops
+   :header-rows: 1
+
+   * - part
+     - ``perham_repl``
+     - ``perham_repl_b8``
+   * - bank queues and extents
+     - 1,184
+     - 1,800
+   * - the other bank stages
+     - 876
+     - 1,472
+   * - walk slots
+     - 856
+     - 1,284
+   * - the rest
+     - 8,942
+     - 8,956
+   * - in all, synthesized
+     - 11,858
+     - 13,512
+
+The targets follow from the added state: at most 9,600 um2 of cell area and 58,000 instances
+without taps and filler at sign-off.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight banks stand in four columns of two, flush with the north edge under the ``dec_`` and
+``free_`` pins, between the level-2 pair and the east strip. The columns form two facing pairs, each
+sharing a 15 um channel between its pin edges, and the pairs stand back to back. Banks 0 to 3 are the
+west pair and 4 to 7 the east pair, the upper bank of each column mirrored in y. The four columns take
+63.4 um against the base's 53.4 um, which leaves 12.4 um to level 2, so the other macros stay where
+they are. Every signal pin is placed and fixed from release 1.2's pin table (``b8/pins.csv``, made by
+``flow/pin_table.py --shapes`` from release 1.2's final DEF) before placement, because the pin placer
+would otherwise order the pins from the new netlist. On the release 1.2 outline the plan's basis gives
+55.45% starting utilization, and the derivative is held to at most 56%; the 53% band fixed the base's
+outline and applies to the base alone. Static IR drop is judged with 1.2 mW for each 256x32 macro.
