@@ -158,6 +158,15 @@ pictures:
 	STAGE_RESULTS=$(abspath $(LAYOUT_RESULTS)) DEF_STAGE=$(PICTURE_STAGE) $(def_command)
 	STAGE_RESULTS=$(abspath $(LAYOUT_RESULTS)) DEF_STAGE=$(PICTURE_STAGE) $(picture_command)
 
+# named paths of the count banks at one stage
+BANK_STAGE ?= 3_place
+bank-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@BANK_STAGE=$(BANK_STAGE) BANK_REPORT=$(abspath $(CHECKS_DIR))/bank_paths_$(BANK_STAGE).txt \
+		$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths_$(BANK_STAGE) \
+		> $(LAYOUT_WORK)/bank_paths_$(BANK_STAGE).log 2>&1; \
+		cat $(CHECKS_DIR)/bank_paths_$(BANK_STAGE).txt
+
 # floorplan and scan targets on the placed design
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 check: place

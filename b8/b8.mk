@@ -93,6 +93,11 @@ b8_signoff_run = signoff run signoff/perham_repl_b8.toml --out $(B8_SIGNOFF_OUT)
 b8-signoff: b8-views b8-frozen-start
 	@status=0; $(b8_signoff_run) exit $$status
 
+# named paths of the count banks, BANK_STAGE=3_place by default
+.PHONY: b8-bank-paths
+b8-bank-paths:
+	@$(B8_FLOW) bank-paths
+
 # picture of the final derivative for the README
 .PHONY: b8-layout-picture
 b8-layout-picture:
