@@ -67,26 +67,17 @@ SIGNOFF_OUT ?= build/signoff/perham_repl
 OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views check-spares
 # Release 1.2.1 is signed off with the release 1.2 layout that it changes, and the derivative
 # perham_repl_b8 with its own layout.
-signoff: views eco-views eco-synth b8-views b8-frozen-start
-	@status=0; \
-	signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+base_signoff_run = signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	done; \
-	$(eco_signoff_run) \
-	$(b8_signoff_run) \
-	exit $$status
+	done;
+signoff: views eco-views eco-synth b8-views b8-frozen-start
+	@status=0; $(base_signoff_run) $(eco_signoff_run) $(b8_signoff_run) exit $$status
 
 # release 1.2 and 1.2.1 alone
 .PHONY: base-signoff
 base-signoff: views eco-views eco-synth
-	@status=0; \
-	signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	done; \
-	$(eco_signoff_run) \
-	exit $$status
+	@status=0; $(base_signoff_run) $(eco_signoff_run) exit $$status
 
 # release 1.2.1: the error counters changed in metal on the release 1.2 layout
 # The patched RTL is synthesised for the equivalence checks only. The layout change is a script on

@@ -1,8 +1,12 @@
 # shared by the layout pictures: cell sizes from the kit's LEFs, placed cells from a DEF, and a PNG
 # of a picture layout drawn with one colour for each layer
 import os
+import sys
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+from lef_sizes import def_masters  # noqa: E402
 
 CELL_LEFS = (
     "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -18,22 +22,6 @@ def design_name(def_file):
             if line.startswith("DESIGN "):
                 return line.split()[1]
     raise SystemExit(f"picture: no design name in {def_file}")
-
-
-def def_masters(def_file):
-    """the masters of a DEF's components"""
-    masters = set()
-    with open(def_file) as design:
-        for line in design:
-            if line.startswith("COMPONENTS"):
-                break
-        for line in design:
-            if line.startswith("END COMPONENTS"):
-                break
-            words = line.split()
-            if words[:1] == ["-"] and len(words) > 2:
-                masters.add(words[2])
-    return masters
 
 
 def master_sizes(*def_files):
