@@ -342,3 +342,50 @@ The one-copy case at one descriptor per cycle misses the sustained rate, because
 set and a decrement, each a read and a write of a single-port count bank, which is all four accesses of
 the four banks in every cycle. At the port's line rate the core clock is 1.5 times the packet rate, which
 leaves room for the bank conflicts.
+
+Derivative ``perham_repl_b8``
+-----------------------------
+
+``perham_repl_b8`` stands in the place of ``perham_repl`` with no other change to the chip. The cell
+name and its views change; the ports, the pin shapes and places, the pin order, the outline, the M9
+supply straps, the reserved M6 and M7 tracks, the constraints, the clocks, the resets and the scan
+chains' ports are those of release 1.2. Its sign-off proves the ports, pins, pin order and outline
+equal to release 1.2's final DEF.
+
+``make b8-views`` builds its views into ``build/b8/views`` under the name ``perham_repl_b8``: GDS,
+netlist, the functional, shift and model constraints, the SS and FF parasitics, the LEF abstract, the
+SS and FF timing models, the pin table and the spare table, as for the base.
+
+.. list-table:: What differs for the chip, run r20
+   :header-rows: 1
+
+   * - item
+     - ``perham_repl`` (release 1.2, r15)
+     - ``perham_repl_b8``
+   * - cell name
+     - ``perham_repl``
+     - ``perham_repl_b8``
+   * - count banks
+     - 4 x ``fakeram_256x64`` at 2.0 mW each
+     - 8 x ``fakeram7_256x32`` at 1.2 mW each
+   * - power at the workload, TT
+     - 48.8 mW
+     - 59.1 mW (estimate: typical-only SRAM views)
+   * - static IR drop, fed at every M9 strap
+     - 0.94% VDD, 0.87% VSS
+     - 1.15% VDD, 1.06% VSS
+   * - clock insertion of ``core_clk``, max at SS, TT, FF
+     - 292.3, 212.9, 169.0 ps
+     - 301.2, 218.6, 175.4 ps
+   * - hold slack of the block alone at FF
+     - +10.9 ps
+     - +10.3 ps
+   * - spare groups
+     - 86
+     - 88, with their places in the spare table
+
+The chip's own drop budget stays within 3% per rail with the derivative's 1.15%, and its insertion
+delay stays below 350 ps, so the slice balances with its neighbours as before. A spare flop is on an
+ungated leaf of ``core_clk`` and off the scan chains, as in the base. The derivative takes one-copy
+descriptors at one per cycle (interface specification, "Derivative perham_repl_b8"), so an egress
+path that relied on ``desc_ready`` falling at that rate sees it stay high.

@@ -182,6 +182,25 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 8,740
+   * - r19
+     - derivative ``perham_repl_b8``, working tree
+     - first and second layouts to sign-off, 29 passed and ``record`` without rows
+     - +49.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,561
+   * - r20
+     - release 1.3 with 1.2 and 1.2.1, clean checkout of ``0220bb9``
+     - whole sign-off of three configurations with ``--record``, SIGNOFF PASS each
+     - +49.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,561
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in run r17
-(``make signoff SIGNOFF_ARGS=--record``), with rows for both releases, and is not edited by hand.
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17 and r20
+(``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited by
+hand. The figures of the rows r19 and r20 are the derivative's.
