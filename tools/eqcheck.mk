@@ -30,6 +30,7 @@ equiv-placed:
 	echo "equivalence of $(EQ_NETLIST) in $$work"; \
 	\
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_STAGES=$$work/in/stages \
+		SYNTH_TOP=$(DESIGN_TOP) SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 		$(SYNTHESIS_TOOL) tools/eqcheck_stages.tcl $$work/synth/perham_repl.v $(CURDIR)/constraints/func.sdc \
 		$$work/synth $(RTL_FILES) > $$work/synth.log 2>&1 \
 		|| { tail -n 5 $$work/synth.log; echo "EQUIV FAIL synthesis for the stages"; exit 1; }; \
