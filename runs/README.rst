@@ -200,7 +200,16 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 9,561
+   * - r21
+     - release 1.3, clean checkout of ``ea045b8``
+     - whole sign-off of three configurations with ``--release``, SIGNOFF PASS each
+     - +49.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,561
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17 and r20
 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited by
-hand. The figures of the rows r19 and r20 are the derivative's.
+hand. The figures of the rows r19 to r21 are the derivative's.
