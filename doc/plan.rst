@@ -660,12 +660,12 @@ gates, which saves their load multiplexers.
 the fullest of the eight banks, not from the mean load. As in the base, ready stays high while every
 bank can take the operations already accepted, one decrement and one range operation, which is two
 entries below the depth. The stress run at one descriptor per cycle loads each bank to one half. The
-fullest bank's count of queued and accepted operations, in the stress run of five seeds with 12-entry
-queues, reached 9 in 0.15% of cycles in the worst seed and 10 in 0.01%, against 7 and 8 being
-reached in 1% and 0.3% of cycles. A 10-entry queue keeps ready high until a bank holds seven operations,
-and the extent queue of 5 keeps the range room high until a bank holds four sets. The stress figures of
-that choice over the same five seeds were 99.94 to 100% for every rate, against 99.96 to 100% with 11
-entries and 6 extents.
+largest reservation of any bank (its queued and accepted operations and the decrement that ready
+allows), in the stress run with 12-entry queues, reached 7 in 1.3% of cycles, 8 in 0.7%, 9 in 0.15% and
+10 in 0.01% in the worst of five seeds. A 10-entry queue keeps ready high until a bank holds seven
+operations, and the extent queue of 5 keeps the range room high until a bank holds four sets. The stress
+figures of that choice over the same five seeds were 99.93 to 100% for every rate, against 99.98 to 100%
+with 11 entries and 6 extents.
 
 Every queued, current and modified operation of a bank can be a decrement of a zero count, so up to 8
 x (10 + 2) = 96 error pulses can wait for the error counter. The accumulator is 7 bits wide, and an
@@ -734,7 +734,7 @@ The eight banks stand in four columns of two, flush with the north edge under th
 ``free_`` pins, between the level-2 pair and the east strip. The columns form two facing pairs, each
 sharing a 15 um channel between its pin edges, and the pairs stand back to back. Banks 0 to 3 are the
 west pair and 4 to 7 the east pair, the upper bank of each column mirrored in y. The four columns take
-63.4 um against the base's 53.4 um, which leaves 12.4 um to level 2, so the other macros stay where
+63.4 um against the base's 53.4 um, which leaves 12.6 um to level 2, so the other macros stay where
 they are. Every signal pin is placed and fixed from release 1.2's pin table (``b8/pins.csv``, made by
 ``flow/pin_table.py --shapes`` from release 1.2's final DEF) before placement, because the pin placer
 would otherwise order the pins from the new netlist. On the release 1.2 outline the plan's basis gives
