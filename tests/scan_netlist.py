@@ -35,7 +35,7 @@ class Netlist:
         self.lines.append(f"  {master} u_{self.count} ({body});")
 
 
-def build(fault, seed):
+def build(fault, seed, top):
     rng = random.Random(seed)
     n = Netlist()
     tie_low = n.net("tie_low")
@@ -115,7 +115,7 @@ def build(fault, seed):
     n.cell("INVx1_ASAP7_75t_L", {"A": functional[0], "Y": source})
     assigns = [line for line in assigns if "desc_ready " not in line] + [f"  assign desc_ready = {source};"]
 
-    header = ["module perham_repl (" + ", ".join(name for _, _, name in PORTS) + ");"]
+    header = [f"module {top} (" + ", ".join(name for _, _, name in PORTS) + ");"]
     for direction, width, name in PORTS:
         header.append(f"  {direction} {'' if width == 0 else f'[{width - 1}:0] '}{name};")
     header += [f"  wire {wire};" for wire in n.wires]
@@ -127,9 +127,10 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--fault", choices=["none", "clock_gate", "crossed"], default="none")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--top", default="perham_repl", help="module name, the block's")
     args = parser.parse_args()
     with open(args.output, "w") as handle:
-        handle.write(build(args.fault, args.seed))
+        handle.write(build(args.fault, args.seed, args.top))
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ def main():
     parser.add_argument("lef", help="abstract as built")
     parser.add_argument("slow_liberty", help="slow model as built")
     parser.add_argument("out", help="folder for the faulty copies")
+    parser.add_argument("--top", default="perham_repl", help="the block's name, which names the views")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -34,13 +35,13 @@ def main():
                 x0, y0, x1, y1 = (float(value) for value in words[1:5])
                 line = f"      RECT {x0:.3f} {y0:.3f} {x1 + 0.064:.3f} {y1:.3f} ;"
         faulty.append(line)
-    with open(os.path.join(args.out, "perham_repl.lef"), "w") as handle:
+    with open(os.path.join(args.out, f"{args.top}.lef"), "w") as handle:
         handle.write("\n".join(faulty) + "\n")
 
     # the slow model under the fast model's name, so that the fast view carries slow delays
     text = open(args.slow_liberty).read()
-    with open(os.path.join(args.out, "perham_repl_FF.lib"), "w") as handle:
-        handle.write(re.sub(r"library \(perham_repl_SS\)", "library (perham_repl_FF)", text, count=1))
+    with open(os.path.join(args.out, f"{args.top}_FF.lib"), "w") as handle:
+        handle.write(re.sub(rf"library \({args.top}_SS\)", f"library ({args.top}_FF)", text, count=1))
 
 
 if __name__ == "__main__":
