@@ -27,7 +27,7 @@ FLOW_COMMON = $(sort flow/config.mk $(FLOW_CONFIG)) flow/scan_lib.tcl flow/paddi
 PIN_INPUTS ?= flow/pins.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/outline.tcl flow/floorplan_rules.tcl $(PIN_INPUTS) flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_COMMON) flow/place_start.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/cell_report.tcl
-CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/cell_report.tcl
+CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl $(CTS_OWN_HOOKS) flow/scan_restitch.tcl flow/cell_report.tcl
 GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl flow/route_report.tcl flow/cell_report.tcl tools/trunk_layers.tcl
 ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl flow/eco_trunks.tcl flow/cell_report.tcl tools/trunk_layers.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
 FINAL_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
@@ -157,6 +157,15 @@ bank-paths:
 		$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths_$(BANK_STAGE) \
 		> $(LAYOUT_WORK)/bank_paths_$(BANK_STAGE).log 2>&1; \
 		cat $(CHECKS_DIR)/bank_paths_$(BANK_STAGE).txt
+
+# named paths of the SRAM clock gates and the clock at the macro pins at one stage
+GATE_STAGE ?= 3_place
+gate-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@GATE_STAGE=$(GATE_STAGE) GATE_REPORT=$(abspath $(CHECKS_DIR))/gate_paths_$(GATE_STAGE).txt \
+		$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/gate_paths.tcl RUN_LOG_NAME_STEM=gate_paths_$(GATE_STAGE) \
+		> $(LAYOUT_WORK)/gate_paths_$(GATE_STAGE).log 2>&1; \
+		cat $(CHECKS_DIR)/gate_paths_$(GATE_STAGE).txt
 
 # floorplan and scan targets on the placed design
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)

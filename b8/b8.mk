@@ -9,7 +9,7 @@ B8_PIN_SOURCE = build/flow/final/perham_repl.def
 B8_PIN_TABLE = b8/pins.csv
 B8_FLOW = $(MAKE) --no-print-directory $(B8_VARIABLES) NUM_CORES=$(NUM_CORES) \
 	RTL_FILES="$$(ls $(B8_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
-	PIN_INPUTS="flow/pins_from_table.tcl $(B8_PIN_TABLE)"
+	PIN_INPUTS="flow/pins_from_table.tcl $(B8_PIN_TABLE)" CTS_OWN_HOOKS="flow/cts_setup_b8.tcl flow/cts_finish_b8.tcl"
 B8_RESULTS = $(B8_DIR)/layout/results/asap7/perham_repl_b8/base
 B8_CHECKS = $(B8_DIR)/checks
 
@@ -93,10 +93,20 @@ b8_signoff_run = signoff run signoff/perham_repl_b8.toml --out $(B8_SIGNOFF_OUT)
 b8-signoff: b8-views b8-frozen-start
 	@status=0; $(b8_signoff_run) exit $$status
 
+# the project's checks on bad inputs made from the derivative's files, each of which must fail
+.PHONY: b8-test-checks b8-test-views
+b8-test-checks b8-test-views:
+	@$(MAKE) --no-print-directory $(patsubst b8-%,%,$@) $(B8_CHECK_VARIABLES)
+
 # named paths of the count banks, BANK_STAGE=3_place by default
 .PHONY: b8-bank-paths
 b8-bank-paths:
 	@$(B8_FLOW) bank-paths
+
+# named paths of the SRAM clock gates and the macro clock pins, GATE_STAGE=3_place by default
+.PHONY: b8-gate-paths
+b8-gate-paths:
+	@$(B8_FLOW) gate-paths
 
 # picture of the final derivative for the README
 .PHONY: b8-layout-picture

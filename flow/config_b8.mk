@@ -14,3 +14,13 @@ export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 # final layout, placed and fixed from its pin table before placement.
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins_from_table.tcl
 export PIN_TABLE = $(PROJECT_ROOT)/b8/pins.csv
+
+# tree
+# Each macro is clocked through a clock gate in its wrapper, so the derivative's hooks take the
+# gates off the clock net before the tree and join them after it (the base's hooks run within
+# them). The delay from a gate's clock pin to its macro's clock pin, through the gate and the
+# buffer, at the slow corner (77 to 83 ps in the first derivative tree with gates, after global
+# routing), sets where a gate joins the tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_setup_b8.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish_b8.tcl
+export SRAM_GATE_DELAY_PS = 79

@@ -1,0 +1,70 @@
+# named paths of the SRAM clock gates, and the clock at every macro clock pin
+# For each clock gate whose output reaches a macro's clock pin, directly or through one buffer: the
+# slow corner's setup and the fast corner's hold slack at its enable, and the clock's late arrival
+# at the gate and at the macro pin. Each macro clock pin's slew is the slow corner's, which bounds
+# the typical corner's. Before the tree the clocks are ideal, so arrivals and slews there are not
+# the built clock's.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(GATE_STAGE)
+load_design $stage.odb $stage.sdc
+if {$stage ne "3_place"} { set_propagated_clock [all_clocks] }
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$stage eq "5_1_grt"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+proc slack_ps {arguments} {
+    set path [lindex [find_timing_paths {*}$arguments] 0]
+    if {$path eq ""} { return "" }
+    return [format "%.1f" [expr {[$path slack] * 1e12}]]
+}
+
+proc late_arrival_ps {pin} {
+    with_output_to_variable text { report_arrival -scene slow $pin }
+    if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return $late }
+    return "-"
+}
+
+set block [ord::get_db_block]
+set rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} { lappend rows [list [$inst getName] "" "" "" "" "" ""]; continue }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    set gate ""
+    for {set hop 0} {$hop < 2 && $driver ne ""} {incr hop} {
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} { set gate $cell; break }
+        set input [$cell findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    }
+    set pin [sta::db_to_sta_pin $clock_pin]
+    # the property is in the timer's units, ps for this kit
+    set slew [format "%.1f" [get_property $pin slew_max]]
+    if {$gate eq ""} {
+        lappend rows [list [$inst getName] "" "" "" "" [late_arrival_ps $pin] $slew]
+        continue
+    }
+    set enable [sta::db_to_sta_pin [$gate findITerm ENA]]
+    lappend rows [list [$inst getName] [$gate getName] \
+        [slack_ps [list -path_delay max -to $enable]] [slack_ps [list -path_delay min -to $enable]] \
+        [late_arrival_ps [sta::db_to_sta_pin [$gate findITerm CLK]]] [late_arrival_ps $pin] $slew]
+}
+
+set report [open $::env(GATE_REPORT) w]
+puts $report "stage $stage: SRAM clock gates, slack at the enable (setup slow, hold fast), late clock arrival at the gate and at the macro (slow), slew at the macro clock pin (slow), in ps"
+puts $report [format "%-36s %-44s %8s %8s %8s %8s %8s" macro gate setup hold "at gate" "at pin" slew]
+foreach row [lsort -index 0 $rows] {
+    lassign $row macro gate setup hold gate_arrival pin_arrival slew
+    if {$gate eq ""} { set gate "no gate" }
+    puts $report [format "%-36s %-44s %8s %8s %8s %8s %8s" $macro $gate $setup $hold $gate_arrival $pin_arrival $slew]
+}
+close $report
