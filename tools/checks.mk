@@ -116,19 +116,22 @@ test-checks:
 	python3 tests/insertion_bad_netlist.py $(FINAL_NETLIST) $(TEST_DIR)/late.v --clock $(firstword $(RULES_CLOCKS)) || exit 1; \
 	$(call expect_fail,$(MAKE) --no-print-directory check-insertion CHECKS_DIR=$(TEST_DIR) FINAL_NETLIST=$(TEST_DIR)/late.v,check-insertion,^INSERTION .* FAIL) \
 	$(call expect_fail,$(MAKE) --no-print-directory check-slvt SLVT_DESIGN=tests/cases/slvt_heavy.v,check-slvt,^SLVT_SHARE .* FAIL) \
-	cp $(RTL_FILES) $(TEST_DIR)/rtl && patch -s -p1 -d $(TEST_DIR) < tests/xprop_no_valid_reset.patch || exit 1; \
-	$(call expect_fail,$(MAKE) --no-print-directory check-xprop CHECKS_DIR=$(TEST_DIR) XPROP_RTL="$(addprefix $(TEST_DIR)/,$(RTL_FILES))",check-xprop,^XPROP .*unknown|^XPROP FAIL) \
-	python3 tests/scan_netlist.py $(TEST_DIR)/scan_gate.v --fault clock_gate || exit 1; \
+	copies=""; for file in $(XPROP_RTL); do cp $$file $(TEST_DIR)/rtl/ || exit 1; copies="$$copies $(TEST_DIR)/rtl/$${file##*/}"; done; \
+	patch -s -p1 -d $(TEST_DIR) < tests/xprop_no_valid_reset.patch || exit 1; \
+	$(call expect_fail,$(MAKE) --no-print-directory check-xprop CHECKS_DIR=$(TEST_DIR) XPROP_RTL="$$copies",check-xprop,^XPROP .*unknown|^XPROP FAIL) \
+	python3 tests/scan_netlist.py $(TEST_DIR)/scan_gate.v --fault clock_gate --top $(DESIGN_TOP) || exit 1; \
 	$(call expect_fail,$(MAKE) --no-print-directory check-scan CHECKS_DIR=$(TEST_DIR) SCAN_NETLIST=$(TEST_DIR)/scan_gate.v,check-scan,^SCAN_SHIFT .* FAIL) \
+	python3 tests/scan_swapped_links.py $(FINAL_NETLIST) $(TEST_DIR)/scan_swapped.v || exit 1; \
+	$(call expect_fail,$(MAKE) --no-print-directory check-scan CHECKS_DIR=$(TEST_DIR)/swapped SCAN_NETLIST=$(TEST_DIR)/scan_swapped.v,check-scan-swapped,^SCAN_SHIFT .* FAIL) \
 	exit $$status
 
 # the views check on a faulty abstract and a fast model with slow delays
 test-views:
 	@rm -rf $(TEST_DIR)/views && mkdir -p $(TEST_DIR)/views
 	@status=0; \
-	python3 tests/cases/views_faults.py $(VIEWS_CHECK_LEF) $(VIEWS_CHECK_LIB_SS) $(TEST_DIR)/views || exit 1; \
+	python3 tests/cases/views_faults.py $(VIEWS_CHECK_LEF) $(VIEWS_CHECK_LIB_SS) $(TEST_DIR)/views --top $(DESIGN_TOP) || exit 1; \
 	$(call expect_fail,$(MAKE) --no-print-directory check-views CHECKS_DIR=$(TEST_DIR)/views \
-		VIEWS_CHECK_LEF=$(TEST_DIR)/views/perham_repl.lef VIEWS_CHECK_LIB_FF=$(TEST_DIR)/views/perham_repl_FF.lib,check-views,^VIEWS .*FAIL) \
+		VIEWS_CHECK_LEF=$(TEST_DIR)/views/$(DESIGN_TOP).lef VIEWS_CHECK_LIB_FF=$(TEST_DIR)/views/$(DESIGN_TOP)_FF.lib,check-views,^VIEWS .*FAIL) \
 	exit $$status
 
 .DEFAULT_GOAL := $(checks_default_goal)
