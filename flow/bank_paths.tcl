@@ -1,17 +1,9 @@
 # named paths of the count banks
 # The slow corner's setup slack of each group, from a stage database with its parasitics estimated
 # as the stage has them.
-source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(BANK_STAGE)
-load_design $stage.odb $stage.sdc
-if {$stage ne "3_place"} { set_propagated_clock [all_clocks] }
-if {$stage eq "6_final"} {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
-} elseif {$stage eq "5_1_grt"} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
+set ::stage $::env(BANK_STAGE)
+set stage $::stage
+source $::env(PROJECT_ROOT)/flow/stage_timing.tcl
 
 set rams {u_refcount.u_count_bank*.u_ram}
 set groups [list \

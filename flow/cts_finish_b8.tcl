@@ -5,6 +5,10 @@ source $::env(PROJECT_ROOT)/flow/scan_lib.tcl
 
 set block [ord::get_db_block]
 
+# The two procedures below do what the base's finish defines for its own step. They stand here
+# under their own names because the gates join before the base's finish is read, and the base's
+# hooks are kept as they are.
+
 # root of a clock net, through buffers and inverters only
 proc gate_clock_root {net} {
     for {set depth 0} {$depth < 32} {incr depth} {

@@ -4,17 +4,9 @@
 # at the gate and at the macro pin. Each macro clock pin's slew is the slow corner's, which bounds
 # the typical corner's. Before the tree the clocks are ideal, so arrivals and slews there are not
 # the built clock's.
-source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(GATE_STAGE)
-load_design $stage.odb $stage.sdc
-if {$stage ne "3_place"} { set_propagated_clock [all_clocks] }
-if {$stage eq "6_final"} {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
-} elseif {$stage eq "5_1_grt"} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
+set ::stage $::env(GATE_STAGE)
+set stage $::stage
+source $::env(PROJECT_ROOT)/flow/stage_timing.tcl
 
 proc slack_ps {arguments} {
     set path [lindex [find_timing_paths {*}$arguments] 0]
