@@ -33,10 +33,15 @@ name = "fakeram7_256x32"
 [power]
 workload = "test=workload"
 
-# the project's own target for the derivative, with the added count banks
+# the project's own targets for the derivative: the cell area with the added count banks, and the
+# power at the workload with each macro's clock gated by its accesses
 [[goal]]
 figure = "cell_area_um2"
 max = 9600
+
+[[goal]]
+figure = "power_mw"
+max = 40.0
 
 # resets and the APB request handshake
 
