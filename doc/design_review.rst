@@ -248,3 +248,50 @@ limits and the built base design (R23 to R27). R28 was found by the derivative's
      - Three walk slots per class in the derivative. A held class then holds one or two descriptors
        more, which the interface specification gives.
      - the stress run's four figures and the ``credit`` run's held-class counts on the derivative (r20)
+
+The SRAM clock gates of release 1.4 were reviewed against the requirements, the whole plan, the built
+project with release 1.3's derivative sources and flow, the kit's macro Liberty files and release 1.3's
+sign-off power and activity (R29 to R31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - The tree hooks take every macro's clock pin off its net before the tree and join it after to the
+       parent of a register leaf whose root carries the stored net's name. With a gate in the wrapper
+       the stored net is the gate's output, which then drives nothing, and no leaf has it as root, so
+       all twelve macros stop the tree stage with "no register leaf".
+     - high
+     - The derivative's own tree hooks take the gate's clock pin off the clock net instead, keep the
+       macro on the gate's output, and join the gate where a buffer would join, with the buffer kept
+       between gate and pin. The base's hooks do not change.
+     - the derivative's tree stage, which names the twelve gates where it joins them and their macros'
+       arrivals; release 1.2's final DEF rebuilt from the head equal to release 1.2's (r22)
+   * - R30
+     - An ``ICGx1`` driving the macro's 25 fF clock pin gives about 200 ps of rise slew at TT against
+       the clock slew limit, and 170 to 185 ps of delay at SS, so the macros reach about 440 ps of
+       insertion, or, joined earlier, the enables lose that time. A later macro clock also adds hold
+       cells at the macro inputs, with 38.5 um2 left below 9,600 um2.
+     - high
+     - Gate, then the ``BUFx6f``, then the pin; the join point counts the gate's and the buffer's delay
+       (79 ps at SS), so the macros' clocks arrive near the register median.
+     - ``make b8-gate-paths`` after routing (macro clock slew at most 44.2 ps at SS, enables at least
+       +114.8 ps), the insertion check (297.5 ps at SS), hold at FF and the cell area at sign-off (r22)
+   * - R31
+     - An enable of "the walker holds a walk or a write is pending" is low when an idle walker takes its
+       first descriptor: the first read of every walk issues from a class queue while no cursor is
+       valid, so the gate stays shut and the walk starts from stale read data. Level 2's first read of
+       a copy list issues with no walk active in the same way.
+     - high
+     - Each level's enable is its own work from registered state (a registered write, a read in
+       flight, a live cursor, a class queue or interface entry that may start a walk), shared by both
+       macros, and every gated wrapper asserts that its chip enable implies the gate's enable.
+     - the ``latency`` and ``workload`` runs with the wrapper assertions in every bench run,
+       ``make sim-b8-gate-miss`` (the assertion fails first on an enable without walk starts), and the
+       sign-off's gate-level runs of the final netlist (r22)

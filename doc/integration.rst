@@ -356,35 +356,53 @@ equal to release 1.2's final DEF.
 netlist, the functional, shift and model constraints, the SS and FF parasitics, the LEF abstract, the
 SS and FF timing models, the pin table and the spare table, as for the base.
 
-.. list-table:: What differs for the chip, run r20
+.. list-table:: What differs for the chip, runs r20 (release 1.3) and r22 (release 1.4)
    :header-rows: 1
 
    * - item
      - ``perham_repl`` (release 1.2, r15)
-     - ``perham_repl_b8``
+     - ``perham_repl_b8`` (release 1.3, r20)
+     - ``perham_repl_b8`` (release 1.4, r22)
    * - cell name
      - ``perham_repl``
+     - ``perham_repl_b8``
      - ``perham_repl_b8``
    * - count banks
      - 4 x ``fakeram_256x64`` at 2.0 mW each
      - 8 x ``fakeram7_256x32`` at 1.2 mW each
+     - 8 x ``fakeram7_256x32`` at 1.2 mW each
    * - power at the workload, TT
      - 48.8 mW
      - 59.1 mW (estimate: typical-only SRAM views)
+     - 36.1 mW (estimate: typical-only SRAM views)
    * - static IR drop, fed at every M9 strap
      - 0.94% VDD, 0.87% VSS
      - 1.15% VDD, 1.06% VSS
+     - 0.58% VDD, 0.58% VSS
    * - clock insertion of ``core_clk``, max at SS, TT, FF
      - 292.3, 212.9, 169.0 ps
      - 301.2, 218.6, 175.4 ps
+     - 297.5, 220.0, 176.3 ps
    * - hold slack of the block alone at FF
      - +10.9 ps
      - +10.3 ps
+     - +11.0 ps
    * - spare groups
      - 86
      - 88, with their places in the spare table
+     - 88, with their places in the spare table
 
-The chip's own drop budget stays within 3% per rail with the derivative's 1.15%, and its insertion
+Release 1.4 of ``perham_repl_b8`` gates each SRAM's clock by its accesses inside the block. What the
+chip sees does not change: the cell name, ports, pin shapes and order, outline, supply straps, reserved
+tracks, constraints, clocks, resets and scan ports are release 1.3's, and the views keep their names.
+The power figure changed, from 59.1 to 36.1 mW, because the kit's SRAM view charges the full clock
+energy on every clock edge whether a macro is accessed or not, and the gates now stop the clock of a
+macro in the cycles in which it is not. That saving is an upper bound of what silicon gains, since a
+real macro spends less clock energy with its chip enable low, and the figure stays an estimate on
+typical-only SRAM views. The drop fell with it, and the chip's drop budget for this block can use the
+new figures or keep release 1.3's.
+
+The chip's own drop budget stays within 3% per rail with either release's figures, and its insertion
 delay stays below 350 ps, so the slice balances with its neighbours as before. A spare flop is on an
 ungated leaf of ``core_clk`` and off the scan chains, as in the base. The derivative takes one-copy
 descriptors at one per cycle (interface specification, "Derivative perham_repl_b8"), so an egress

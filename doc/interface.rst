@@ -616,3 +616,10 @@ Each bank queue of ``perham_repl_b8`` holds 10 operations, of which 5 may be set
 range operation in each cycle until they are next updated. The latency limits are those of
 ``perham_repl`` (7 cycles to the first copy, 5 to a freed pointer).
 
+Release 1.4 of ``perham_repl_b8`` gates the clock of each of its twelve SRAMs by the SRAM's accesses.
+Nothing at the ports changes: the formats, registers, rates, latencies (6 and 5 cycles in the
+``latency`` run) and held-descriptor counts above are release 1.3's, and the bench passes unchanged.
+Only the power at the workload changes, from 59.1 to 36.1 mW at TT (estimate on typical-only SRAM
+views), because the kit's SRAM view charges the full clock energy on every edge of a macro's clock, and
+the gates stop that clock in the cycles in which the macro is not accessed.
+

@@ -740,3 +740,111 @@ they are. Every signal pin is placed and fixed from release 1.2's pin table (``b
 would otherwise order the pins from the new netlist. On the release 1.2 outline the plan's basis gives
 55.45% starting utilization, and the derivative is held to at most 56%; the 53% band fixed the base's
 outline and applies to the base alone. Static IR drop is judged with 1.2 mW for each 256x32 macro.
+
+SRAM clock gates (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's derivative takes 59.1 mW at the workload against release 1.2's 48.8 mW (sign-off power at
+TT, r20). Of the 59.1 mW, 51.0 mW are the macros, and of those 20.6 mW are the specification's power per
+macro (2 x 2.0, 2 x 3.5 and 8 x 1.2 mW), which the sign-off adds to each instance and no design change
+moves. The other 30.4 mW come from the kit's SRAM Liberty, which charges 1.345 pJ on every edge of a
+macro's clock whether its chip enable is high or not: every macro costs 2.40 mW at 893 MHz and 0.13 mW
+of leakage even when idle, and the four banks that the derivative adds are 10.1 mW of the rise. At the
+workload the chip enables are high in 4.6 to 4.7% of cycles at each count bank, in 19.2% and 17.2% at
+the two entry macros, in 69.4% at copy macro 0 and never at copy macro 1. The chip places the block 16
+times, so release 1.4 gates each macro's clock by its accesses.
+
+Each of the derivative's twelve SRAM wrappers (``b8/rtl/sram_256x32.sv``, ``sram_256x64.sv`` and
+``sram_256x128.sv``, which take the place of the base's wrappers in the derivative's copy of the
+sources) drives its macro's clock through the project's clock gate, with ``scan_en`` as the test
+enable, and keeps the chip enable on the macro. A gate's enable must hold in every cycle of an access of
+its macro and may hold in more:
+
+- a count bank's gate takes the bank's own chip enable, which the bank builds from registered state
+  alone (queue head, cached tag, write-back flags);
+- a list level's two macros share one enable, the level's work: a registered write, or a class with
+  room for its result and a read in flight, a live cursor, or (level 1) a class queue holding a
+  descriptor that may start a walk or (level 2) a walk's entry waiting at the interface. The macro that
+  a hop reads comes from a bit of this cycle's read data, so neither macro's enable can be told apart
+  in time, and no enable is derived from read data. Every term is a register or logic of registers,
+  and the chip enable of either macro is a subset of it for every state, since each read issues from
+  that work. No register is added on the walk paths.
+
+Every gated wrapper asserts at each edge of the free clock that a high chip enable comes with a high
+gate enable (``ce_within_clk_en``), so every bench run checks the superset on the RTL. ``make
+sim-b8-gate-miss`` shows the assertion fail first on a copy whose level 1 enable leaves out the classes
+that may start a walk (``tests/gate_enable_no_start.patch``): the ``latency`` run starts its walks from
+an idle walker.
+
+The flow takes every macro's clock pin off the clock net before the tree and joins it after the tree,
+through a ``BUFx6f`` beside the pin, to the parent net of a register leaf chosen by arrival. With a gate
+in the wrapper the macro hangs on the gate's output, so the derivative has its own tree hooks
+(``flow/cts_setup_b8.tcl`` and ``flow/cts_finish_b8.tcl``), which run the base's within them: the gate
+leaves the clock net before the tree, the macro stays on the gate's output, and after the tree the
+``BUFx6f`` goes between the gate and the macro pin, so that the gate drives the buffer's 1.2 fF and
+not the pin's 25 fF. Gate and buffer stand together beside the macro's clock pin, in the channel. The
+gate and the buffer take 76 to 83 ps at the slow corner from the gate's clock pin to the macro pin,
+against a leaf buffer's single stage, so a gate joins the net that brings its macro nearest the
+register median with that delay counted: the parent net of a leaf, or the net one buffer above it,
+judged by the arrival at that net's buffer input beside the leaf (``SRAM_GATE_DELAY_PS`` = 79 in
+``flow/config_b8.mk``). In the first tree with gates, joined at leaf parents alone with 37 ps counted,
+the macros' clocks arrived at 264 to 325 ps after global routing against a register median of 279 ps;
+with the net one buffer up allowed and a net shared by gates costing 10 ps rather than the base's 50,
+they arrive at 269 to 290 ps after routing (r22). The gate's clock arrives about 78 ps before its
+macro's, which the enable loses against the chip enable's timing; the enables keep at least +114.8 ps
+of setup at SS after routing (``make b8-gate-paths``).
+
+.. list-table:: Power at the workload, TT, by the sign-off's split (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.3 (r20)
+     - release 1.4 (r22)
+   * - macros, the specification's power per macro
+     - 20.6
+     - 20.6
+   * - macros, the kit's Liberty
+     - 30.4
+     - 7.6
+   * - flops
+     - 4.0
+     - 4.0
+   * - clock tree
+     - 3.0
+     - 2.8
+   * - other logic
+     - 1.1
+     - 1.1
+   * - in all (``power_mw``)
+     - 59.1
+     - 36.1
+
+.. list-table:: Each macro at the workload: Liberty power (mW, from the sign-off's per-instance power) and gate enable duty
+   :header-rows: 1
+
+   * - macro
+     - release 1.3 (r20)
+     - release 1.4 (r22)
+     - chip enable high
+     - gate enable high
+   * - ``u_count_bank0`` to ``u_count_bank7``, each
+     - 2.53
+     - 0.24
+     - 4.6 to 4.7%
+     - 4.6 to 4.7%
+   * - ``u_entry_mem0``, ``u_entry_mem1``
+     - 2.54, 2.54
+     - 1.02, 1.02
+     - 19.2%, 17.2%
+     - 36.7%
+   * - ``u_copy_mem0``, ``u_copy_mem1``
+     - 2.54, 2.53
+     - 1.80, 1.79
+     - 69.4%, 0%
+     - 69.4%
+
+The saving rests on the kit's SRAM view, which charges the full clock energy with the chip enable low;
+a real macro spends less with its chip enable low, so 23.0 mW is an upper bound of what silicon gains,
+and the figure stays an estimate on typical-only SRAM views. The gates also remove the clock tree's
+last branch to every idle macro, which is a real gain. The static drop fell from 1.15% and 1.06% to
+0.58% and 0.58% with the macros' lower power.
