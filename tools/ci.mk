@@ -14,7 +14,7 @@ CI_MODES ?= func constraints/func.sdc shift constraints/shift.sdc
 CI_FLOW_SETTINGS ?=
 
 CI_STEPS = ci-place ci-gate equiv-placed ci-early ci-floorplan
-CI_B8_STEPS = ci-b8-signoff ci-b8-place ci-b8-gate ci-b8-floorplan
+CI_B8_STEPS = ci-b8-signoff sim-b8-gate-miss ci-b8-place ci-b8-gate ci-b8-floorplan
 
 # the derivative in a build folder of its own
 CI_B8_BUILD ?= build/ci-b8
