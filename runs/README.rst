@@ -209,7 +209,17 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 0
      - 0
      - 9,561
+   * - r22
+     - release 1.4, the derivative with its SRAM clocks gated, with 1.2 and 1.2.1, clean checkout of
+       ``84128be``
+     - whole sign-off of three configurations with ``--record``, SIGNOFF PASS each
+     - +38.1
+     - 0
+     - +11.0
+     - 221 at global route
+     - 0
+     - 9,569
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17 and r20
 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited by
-hand. The figures of the rows r19 to r21 are the derivative's.
+hand. The figures of the rows r19 to r22 are the derivative's.

@@ -34,19 +34,19 @@ perham_repl_b8,bench_dec_rate_pct,100
 perham_repl_b8,bench_dec_rate_stress_pct,100
 perham_repl_b8,bench_first_copy_latency_cycles,6
 perham_repl_b8,bench_free_latency_cycles,5
-perham_repl_b8,cell_area_um2,9561.46
+perham_repl_b8,cell_area_um2,9568.74
 perham_repl_b8,core_area_um2,28688.1
 perham_repl_b8,die_area_um2,29444.7
 perham_repl_b8,excepted_endpoints,7436
 perham_repl_b8,exceptions,16
-perham_repl_b8,hold_slack_ns,0.010261
+perham_repl_b8,hold_slack_ns,0.010983
 perham_repl_b8,max_delays_ns,4.1198
 perham_repl_b8,period_ns,1.1198
-perham_repl_b8,power_mw,59.1057
-perham_repl_b8,setup_slack_ns,0.049052
-perham_repl_b8,synth_cells,46888
-perham_repl_b8,timed_endpoints,56380
-perham_repl_b8,wire_length_um,464903
+perham_repl_b8,power_mw,36.0885
+perham_repl_b8,setup_slack_ns,0.038083
+perham_repl_b8,synth_cells,47288
+perham_repl_b8,timed_endpoints,56404
+perham_repl_b8,wire_length_um,449017
 perham_repl_eco1,bench_copy_rate_aligned_pct,81.433
 perham_repl_eco1,bench_copy_rate_line_pct,100
 perham_repl_eco1,bench_copy_rate_pct,100
