@@ -399,7 +399,8 @@ The power figure changed, from 59.1 to 36.1 mW, because the kit's SRAM view char
 energy on every clock edge whether a macro is accessed or not, and the gates now stop the clock of a
 macro in the cycles in which it is not. That saving is an upper bound of what silicon gains, since a
 real macro spends less clock energy with its chip enable low, and the figure stays an estimate on
-typical-only SRAM views. The drop fell with it, and the chip's drop budget for this block can use the
+typical-only SRAM views. The block's timing models carry timing alone, with no power groups, so the
+chip takes the block's power from the table above. The drop fell with it, and the chip's drop budget for this block can use the
 new figures or keep release 1.3's.
 
 The chip's own drop budget stays within 3% per rail with either release's figures, and its insertion
