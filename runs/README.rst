@@ -219,7 +219,16 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 221 at global route
      - 0
      - 9,569
+   * - r23
+     - release 1.4, clean checkout of ``0b2c783``
+     - whole sign-off of three configurations with ``--release``, SIGNOFF PASS each
+     - +38.1
+     - 0
+     - +11.0
+     - 221 at global route
+     - 0
+     - 9,569
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17 and r20
 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited by
-hand. The figures of the rows r19 to r22 are the derivative's.
+hand. The figures of the rows r19 to r23 are the derivative's.
