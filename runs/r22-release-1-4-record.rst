@@ -345,7 +345,7 @@ under the derivative's name, and the derivative's final netlist with the scan in
 swapped: two chains fail) and views (a faulty abstract and a fast model with slow delays). The base's
 ``make test-checks`` and ``make test-views`` fail as they must too. ``make sim-b8-gate-miss`` failed as
 it must, first at ``u_entry_walker.u_entry_mem0.ce_within_clk_en``. From a two-state random start
-(``make sim-b8-poppy-random``, seeds 1 and 2) the derivative passes ``apb_reset`` and ``both_reset`` and
+(the simulator's random-start target for the derivative, ``tools/README.rst``, seeds 1 and 2) the derivative passes ``apb_reset`` and ``both_reset`` and
 fails ``core_reset`` at cycles 4380 and 4559, as the base does, with the simulator's fault
 (``sim_random_start_core_reset``).
 
