@@ -35,8 +35,10 @@ VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin
 
 .PHONY: synth floorplan place cts grt route eco final views signoff pictures layout-picture spare-picture check clean
 
+# A configuration whose period is not the constraints' default names the file that sets it.
+SYNTH_PERIOD_INPUT ?=
 synth:
-	$(call stage,synth,none,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,$(synth_command))
+	$(call stage,synth,none,$(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SYNTH_PERIOD_INPUT),$(synth_command))
 
 floorplan: synth
 	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(floorplan_command))

@@ -26,11 +26,13 @@ $(B8_SRC)/.patched: $(B8_PATCHES) $(B8_MODULES) $(wildcard rtl/*.sv tb/*.sv mode
 	cp $(B8_MODULES) $(B8_SRC)/rtl/
 	touch $@
 
-# the count banks are the kit's 256x32 macro
+# the count banks are the kit's 256x32 macro, and the core period, in ps, is the one that the
+# derivative's flow configuration gives its layout
+B8_CORE_PERIOD_PS := $(shell sed -n 's/^export CORE_PERIOD_PS = //p' flow/config_b8.mk)
 B8_VARIABLES = BUILD_DIR=$(B8_DIR) DESIGN_TOP=perham_repl_b8 FLOW_CONFIG=flow/config_b8.mk \
-	SYNTH_MACRO_LIBS="fakeram_256x64 fakeram_256x128 fakeram7_256x32"
+	SYNTH_MACRO_LIBS="fakeram_256x64 fakeram_256x128 fakeram7_256x32" CORE_PERIOD_PS=$(B8_CORE_PERIOD_PS)
 
 b8-synth: b8-sources
-	@$(MAKE) --no-print-directory synth $(B8_VARIABLES) RTL_FILES="$$(ls $(B8_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+	@$(MAKE) --no-print-directory synth $(B8_VARIABLES) SYNTH_PERIOD_INPUT=flow/config_b8.mk RTL_FILES="$$(ls $(B8_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 
 .DEFAULT_GOAL := $(b8_default_goal)

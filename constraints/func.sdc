@@ -1,7 +1,16 @@
 # functional mode, times in ps and loads in fF
 
 # core clock
-create_clock -name core_clk -period 1119.8 [get_ports core_clk]
+# The core period in ps is 1119.8 (893 MHz) unless CORE_PERIOD_PS sets it: release 1.2 and its
+# ECO take the default, and the derivative's layout and its 1.0 GHz grade set 1000. The
+# uncertainties and every port budget stay in ps, since the neighbours' launch and wire delays do
+# not shrink with the period.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1119.8
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 34 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -12,9 +21,11 @@ set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 
 # the two clocks are asynchronous, and every crossing passes a handshake or a synchronizer.
 # Each direction keeps a bound of one core period on its data so that a staged word settles
-# before the synchronized request reaches the other side, and hold is not checked across.
-set_max_delay -ignore_clock_latency 1119.8 -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay -ignore_clock_latency 1119.8 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# before the synchronized request reaches the other side, and hold is not checked across. The
+# bound follows the core period, because the request's and the acknowledge's synchronizers in the
+# core domain give the word that much time at each grade, whatever the APB clock.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
@@ -84,12 +95,12 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # the raw resets reach only the reset synchronizers, whose first stage takes them asynchronously.
-# The bound keeps their assertion within one core period, and hold is left out because release is
-# retimed by the synchronizer.
+# The bound keeps their assertion within one core period at each grade, so it follows the core
+# period, and hold is left out because release is retimed by the synchronizer.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set reset_inputs [get_ports {core_rst_n apb_rst_n}]
-set_max_delay -ignore_clock_latency 1119.8 -from $reset_inputs
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # scan ports

@@ -11,9 +11,15 @@ set_clock_uncertainty -setup 34 [get_clocks apb_clk]
 set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 
 # no chain crosses clocks, but functional crossings are still asynchronous and keep the
-# bound that they have in functional mode, with hold not checked across
-set_max_delay -ignore_clock_latency 1119.8 -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay -ignore_clock_latency 1119.8 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# bound that they have in functional mode, one core period of the grade (CORE_PERIOD_PS as in
+# the functional constraints), with hold not checked across
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1119.8
+}
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 

@@ -4,6 +4,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export DESIGN_NAME = perham_repl_b8
 export DESIGN_NICKNAME = perham_repl_b8
 
+# clock
+# The derivative's one layout serves the 893 MHz and the 1.0 GHz grades, so it is built at the
+# faster grade's core period, in ps, which the constraints read (the base keeps 1119.8). Synthesis
+# takes the same period from here (b8/b8.mk).
+export CORE_PERIOD_PS = 1000
+
 # libraries
 # the eight count banks are the kit's 256x32 macro
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

@@ -33,11 +33,12 @@ name = "fakeram7_256x32"
 [power]
 workload = "test=workload"
 
-# the project's own targets for the derivative: the cell area with the added count banks, and the
-# power at the workload with each macro's clock gated by its accesses
+# the project's own targets for the derivative: the cell area with the added count banks and the
+# speed repair of the 1.0 GHz grade, and the power at the workload with each macro's clock gated by
+# its accesses, at this grade's period
 [[goal]]
 figure = "cell_area_um2"
-max = 9600
+max = 9900
 
 [[goal]]
 figure = "power_mw"
