@@ -169,6 +169,16 @@ gate-paths:
 		> $(LAYOUT_WORK)/gate_paths_$(GATE_STAGE).log 2>&1; \
 		cat $(CHECKS_DIR)/gate_paths_$(GATE_STAGE).txt
 
+# setup slack of the derivative's path classes at one stage
+CLASS_STAGE ?= 3_place
+class-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@report=$(abspath $(CHECKS_DIR))/class_paths_$(CLASS_STAGE).txt; rm -f $$report; \
+		CLASS_STAGE=$(CLASS_STAGE) CLASS_REPORT=$$report \
+		$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/class_paths.tcl RUN_LOG_NAME_STEM=class_paths_$(CLASS_STAGE) \
+		> $(LAYOUT_WORK)/class_paths_$(CLASS_STAGE).log 2>&1; \
+		cat $$report; grep -q '^whole block, apb_clk ' $$report || { echo "class-paths: report not complete, see $(LAYOUT_WORK)/class_paths_$(CLASS_STAGE).log"; exit 1; }
+
 # floorplan and scan targets on the placed design
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 check: place

@@ -108,6 +108,11 @@ b8-bank-paths:
 b8-gate-paths:
 	@$(B8_FLOW) gate-paths
 
+# setup slack of the path classes of the 1.0 GHz grade, CLASS_STAGE=3_place by default
+.PHONY: b8-class-paths
+b8-class-paths:
+	@$(B8_FLOW) class-paths
+
 # picture of the final derivative for the README
 .PHONY: b8-layout-picture
 b8-layout-picture:
