@@ -2,7 +2,8 @@
 # The classes are those of the plan's section on the speed grade. For each: the slow corner's worst
 # setup slack, the endpoint it ends at, and how many of its endpoints have less than 0 and less than
 # 50 ps of slack, from a stage database with its parasitics estimated as the stage has them
-# (CLASS_STAGE, 3_place by default). The last rows are the whole block's worst slack in each of the
+# (CLASS_STAGE, 3_place by default), and the cells on the worst path with the SLVT ones among them.
+# The last rows are the whole block's worst slack in each of the
 # two clocks' groups.
 set ::stage $::env(CLASS_STAGE)
 set stage $::stage
@@ -42,10 +43,31 @@ set classes [list \
     "whole block, core_clk" [list -to [get_clocks core_clk]] \
     "whole block, apb_clk" [list -to [get_clocks apb_clk]]]
 
+# the cells on a path's data part, launching register included, and how many of them are SLVT; the
+# clock's buffers, inverters and gates ahead of the launching register are left out
+proc depth_and_slvt {path_end} {
+    set seen {}
+    set slvt 0
+    set launched 0
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {!$launched} {
+            if {[get_property $inst is_buffer] || [get_property $inst is_inverter] || [get_property $inst is_clock_gate]} continue
+            set launched 1
+        }
+        set name [get_full_name $inst]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {[string match *_SL [get_property $inst ref_name]]} { incr slvt }
+    }
+    return [list [dict size $seen] $slvt]
+}
+
 set report [open $::env(CLASS_REPORT) w]
 puts $report [format "stage %s, core_clk period %.1f ps, slow corner setup, slack in ps" $stage \
     [expr {[get_property [get_clocks core_clk] period]}]]
-puts $report [format "%-52s %8s %6s %6s  %s" class worst "<0" "<50" endpoint]
+puts $report [format "%-52s %8s %6s %6s %6s %5s  %s" class worst "<0" "<50" cells slvt endpoint]
 foreach {name arguments} $classes {
     set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
         -slack_max 50 {*}$arguments]
@@ -58,7 +80,8 @@ foreach {name arguments} $classes {
     }
     set failing 0
     foreach path $paths { if {[$path slack] < 0} { incr failing } }
-    puts $report [format "%-52s %8.1f %6d %6d  %s" $name [expr {[$worst slack] * 1e12}] $failing [llength $paths] \
-        [get_full_name [$worst pin]]]
+    lassign [depth_and_slvt $worst] depth slvt
+    puts $report [format "%-52s %8.1f %6d %6d %6d %5d  %s" $name [expr {[$worst slack] * 1e12}] $failing [llength $paths] \
+        $depth $slvt [get_full_name [$worst pin]]]
 }
 close $report
