@@ -79,11 +79,13 @@ $(B8_FROZEN_START): $(B8_PIN_SOURCE)
 	sed 's/^DESIGN perham_repl ;$$/DESIGN perham_repl_b8 ;/' $< > $@
 	@test "$$(grep -c '^DESIGN perham_repl_b8 ;$$' $@)" = 1 && test "$$(diff $< $@ | grep -c '^[<>]')" = 2
 
-# sign-off of the derivative, and the project's own checks on its layout
+# sign-off of the derivative at both grades from its one layout, and the project's own checks on it
 B8_SIGNOFF_OUT ?= build/signoff/perham_repl_b8
+B8_1G_SIGNOFF_OUT ?= build/signoff/perham_repl_b8_1g
 B8_CHECK_VARIABLES = $(B8_VARIABLES) SPEF_DIR=$(B8_SIGNOFF_OUT)/parasitics CHECK_DEFINES=REPL_TOP=perham_repl_b8 \
 	XPROP_RTL="$$(ls $(B8_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 b8_signoff_run = signoff run signoff/perham_repl_b8.toml --out $(B8_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/perham_repl_b8_1g.toml --out $(B8_1G_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(B8_CHECK_VARIABLES) || status=1; \
 	done; \

@@ -16,6 +16,12 @@ set ::clock_tree_built 1
 set source [open $::env(FUNC_SDC)]
 set model_sdc $views/$::env(DESIGN_NAME)_model.sdc
 set target [open $model_sdc w]
+# A layout built at a core period of its own (the derivative's, for both of its grades) has its
+# models timed there, and the model constraints keep that period unless CORE_PERIOD_PS is set.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    puts $target "# the hand-off views of $::env(DESIGN_NAME) were timed at a core period of $::env(CORE_PERIOD_PS) ps"
+    puts $target "if {!\[info exists ::env(CORE_PERIOD_PS)\]} { set ::env(CORE_PERIOD_PS) $::env(CORE_PERIOD_PS) }"
+}
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} { puts $target $line }
 }
@@ -33,6 +39,29 @@ read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+
+# the grade that the model was timed at, as the library's comment, where the layout has a core
+# period of its own
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set period [expr {[get_property [get_clocks core_clk] period]}]
+    set library $views/$::env(DESIGN_NAME)_$corner.lib
+    set file [open $library]
+    set lines [split [read $file] \n]
+    close $file
+    set comment [format {  comment : "timed with core_clk at a period of %.1f ps (%.0f MHz), the period that this layout was built at" ;} \
+        $period [expr {1e6 / $period}]]
+    set group [lsearch -regexp $lines {^library *\(}]
+    if {$group < 0} { error "views: $library has no library group" }
+    # the model's own comment, empty as written, stands right after the group's first line
+    if {[regexp {^ *comment *: *"" *;$} [lindex $lines [expr {$group + 1}]]]} {
+        set lines [lreplace $lines [expr {$group + 1}] [expr {$group + 1}] $comment]
+    } else {
+        set lines [linsert $lines [expr {$group + 1}] $comment]
+    }
+    set file [open $library w]
+    puts -nonewline $file [join $lines \n]
+    close $file
+}
 
 # abstract
 if {$::env(VIEWS_LEF)} {
