@@ -14,16 +14,17 @@ CI_MODES ?= func constraints/func.sdc shift constraints/shift.sdc
 CI_FLOW_SETTINGS ?=
 
 CI_STEPS = ci-place ci-gate equiv-placed ci-early ci-floorplan
-CI_B8_STEPS = ci-b8-signoff sim-b8-gate-miss ci-b8-place ci-b8-gate ci-b8-floorplan
+CI_B8_STEPS = ci-b8-signoff ci-b8-1g-signoff sim-b8-gate-miss ci-b8-place ci-b8-gate ci-b8-floorplan
 
 # the derivative in a build folder of its own
 CI_B8_BUILD ?= build/ci-b8
 CI_B8_RESULTS = $(CI_B8_BUILD)/layout/results/asap7/perham_repl_b8/base
 CI_B8_SIGNOFF ?= build/signoff-ci-b8
+CI_B8_1G_SIGNOFF ?= build/signoff-ci-b8-1g
 CI_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: test ci-flow ci-signoff ci-place ci-gate ci-early ci-floorplan test-ci-checks ci-b8-signoff ci-b8-place \
-	ci-b8-gate ci-b8-floorplan
+	ci-b8-gate ci-b8-floorplan ci-b8-1g-signoff
 
 # every step runs, also after a failed one, and the count closes the output
 ci_run_steps = passed=0; failed=0; \
@@ -69,12 +70,16 @@ ci-b8-signoff:
 	$(CI_MAKE) b8-sources
 	signoff run signoff/perham_repl_b8.toml --only lock,design,bench,coverage,mutants --out $(CI_B8_SIGNOFF)
 
+# the 1.0 GHz grade's configuration, its design file and the bench at its period
+ci-b8-1g-signoff:
+	$(CI_MAKE) b8-sources
+	signoff run signoff/perham_repl_b8_1g.toml --only lock,design,bench --out $(CI_B8_1G_SIGNOFF)
 ci-b8-place:
 	$(CI_MAKE) b8-place B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
 
 ci-b8-gate:
 	@rm -f $(CI_B8_RESULTS)/$(CI_PLACED_STAGE).def $(CI_B8_RESULTS)/$(CI_PLACED_STAGE).v
-	@env -u FLOW_SCAN_FREE GATE_RESULTS=$(abspath $(CI_B8_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
+	@env -u FLOW_SCAN_FREE CORE_PERIOD_PS=$(B8_CORE_PERIOD_PS) GATE_RESULTS=$(abspath $(CI_B8_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
 		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(CI_B8_BUILD)/synth/perham_repl_b8.v)" \
 		$(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) flow/placed_gate.tcl \
 		> $(CI_B8_BUILD)/placed_gate.log 2>&1; status=$$?; \
