@@ -117,8 +117,10 @@ b8-class-paths:
 
 # picture of the final derivative for the README
 .PHONY: b8-layout-picture
+# release 1.5's picture; release 1.4's, doc/layout_b8.png, was drawn at its own commit
+B8_PICTURE ?= doc/layout_b8_15.png
 b8-layout-picture:
-	$(PYTHON_EXE) flow/layout_picture.py $(B8_DIR)/final/perham_repl_b8.def doc/layout_b8.png
+	$(PYTHON_EXE) flow/layout_picture.py $(B8_DIR)/final/perham_repl_b8.def $(B8_PICTURE)
 
 # pictures of one stage, PICTURE_STAGE as for the base
 b8-pictures:
