@@ -295,3 +295,71 @@ sign-off power and activity (R29 to R31).
      - the ``latency`` and ``workload`` runs with the wrapper assertions in every bench run,
        ``make sim-b8-gate-miss`` (the assertion fails first on an enable without walk starts), and the
        sign-off's gate-level runs of the final netlist (r22)
+
+The speed grade of release 1.5 was reviewed against the requirements, the whole plan, the built
+project, the 1.0 GHz limits, the kit's Liberty files and release 1.4's sign-off timing and power at SS
+(R32 to R36). R37 was found at the first 1.0 GHz sign-off (run r24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R32
+     - A one-bit registered credit flag per queue cannot give the emitter's exact test, which compares
+       the copy's segments plus two in-flight hazard terms (up to 189) with the 8-bit ``head_credit``:
+       with a limit of 189, three 63-segment copies must leave in successive cycles, the third by
+       equality, and a flag either stalls them or holds a small copy that has the credit.
+     - high
+     - The exact compare stays. A registered 8-bit clipped credit per queue with both hazard terms is
+       the allowed change; at 1.000 ns the credit test closes by Vt and size repair (+15.0 ps after
+       routing by the flow's timer, +23.7 ps at sign-off), so the RTL is release 1.4's.
+     - the locked bench's full-rate ``credit`` case and the credit checks of the ``workload`` run, at
+       893 MHz and 1.0 GHz (r24, r25)
+   * - R33
+     - One functional constraints file holds 1119.8 ps in the clock, both crossing bounds and the reset
+       bound, and every configuration reads it: left so, the 1.0 GHz configuration fails its period;
+       edited to 1000 ps, the base's repair moves, and the 893 MHz configuration measures its power at
+       1 GHz.
+     - high
+     - The core period is ``CORE_PERIOD_PS``, 1119.8 ps by default; the derivative's flow sets 1000,
+       and each derivative configuration has its own design file with its own period.
+     - release 1.2's final DEF rebuilt byte for byte from the head; ``period_ns`` 1.1198 with
+       ``power_mw`` at most 40.0 at 893 MHz, ``period_ns`` 1.000 at 1.0 GHz (r24, r25)
+   * - R34
+     - The class list named the twelve SRAM gates (about +15 ps at 1.000 ns) and left out the emitter's
+       ``out_data`` and ``corr_head``, copy macro 0's read data, ``range_room_q`` and the freed-pointer
+       merge; an earlier SRAM gate enable would bring back R31's stale first read.
+     - medium
+     - The class list names the flop-group gates and the four classes; the SRAM enables stay as built;
+       the freed-pointer merge is closed by Vt and size repair only.
+     - ``make b8-class-paths`` at each stage in the run records, ``make b8-gate-paths`` at 1.000 ns
+       (the SRAM gates' enables +160.5 ps), the freed-pointer merge +42.0 ps after routing (r24)
+   * - R35
+     - A 57% starting utilization does not fit 9,900 um2, since release 1.4 added 657.7 um2 after the
+       floorplan.
+     - medium
+     - The starting utilization is held to at most 56.5%.
+     - the floorplan check's utilization (55.65%) and ``cell_area_um2`` at both grades (9,511.7 um2, r24)
+   * - R36
+     - Registering the range operation's bank select would give the first copy 7 cycles, inside the
+       specification but outside the plan's target of 6.
+     - medium
+     - First copy at most 7 cycles (6 expected), freed pointer at most 5. The bank select is not
+       registered.
+     - the locked ``latency`` run at both grades (6 and 5 cycles, r24)
+   * - R37
+     - The locked bench's APB clock (10 ns) and reset length (160 ns) are whole numbers of core periods
+       at exactly 1.000 ns: its ``registers`` run stops on its own check of the clear sweep, and the
+       netlists' ``core_reset`` and ``both_reset`` runs see the release of a reset that rises on a core
+       edge one edge before the bench counts it. Coverage and the mutant draw need every run to pass.
+     - high
+     - None within the lock: the bench stays locked and the limit stays at exactly 1.000 ns. The items
+       are listed under ``perham_repl_b8_1g`` in ``signoff/pending``, and the design is not changed
+       round them.
+     - the 1.0 GHz sign-off's bench, gate-level, coverage and mutant items (SIGNOFF OPEN); the same
+       runs by hand at 0.998 and 1.002 ns; every run at 1.1198 ns in the 893 MHz sign-off (r24, r25)

@@ -403,6 +403,54 @@ typical-only SRAM views. The block's timing models carry timing alone, with no p
 chip takes the block's power from the table above. The drop fell with it, and the chip's drop budget for this block can use the
 new figures or keep release 1.3's.
 
+Release 1.5 of ``perham_repl_b8`` is one layout for two grades of the chip: the core clock at 893 MHz
+(1.1198 ns) or at 1.0 GHz (1.000 ns), with ``apb_clk`` at 100 MHz in both. The cell name, ports, pin
+shapes and order, outline, supply straps, reserved tracks, resets and scan ports are release 1.4's,
+and the views keep their names. The layout is built and its views are timed at 1.000 ns; the
+Liberty models' ``comment`` and the first lines of ``perham_repl_b8_model.sdc`` say so. The functional
+and shift constraints take the core period from ``CORE_PERIOD_PS``: unset they give 1119.8 ps, and a
+chip of the faster grade sets it to 1000, which also sets both crossing bounds and the reset-input
+bound to one core period. The port budgets stay in ps at both grades, so at 1.0 GHz a neighbour's
+launch and wire delay keep the same time outside the block, and the block has 119.8 ps less inside.
+
+.. list-table:: Release 1.5 at its two grades, run r24 (power: estimates on typical-only SRAM views)
+   :header-rows: 1
+
+   * - item
+     - 893 MHz
+     - 1.0 GHz
+   * - power at the workload, TT
+     - 36.2 mW (goal at most 40.0)
+     - 36.9 mW (goal at most 42.0)
+   * - worst setup slack at SS, func and shift
+     - +143.5 ps, +194.3 ps
+     - +23.7 ps, +74.5 ps
+   * - hold slack of the block alone at SS and FF
+     - +28.8, +10.2 ps
+     - +28.8, +10.2 ps
+   * - clock insertion of ``core_clk``, max at SS, TT, FF
+     - 330.1, 241.7, 191.7 ps (the same tree)
+     - 330.1, 241.7, 191.7 ps
+   * - static IR drop, fed at every M9 strap
+     - 0.58% VDD, 0.58% VSS
+     - 0.58% VDD, 0.57% VSS
+   * - clock slew at TT, every clock pin (macro clock pins at SS)
+     - 29.9 ps (44.3 ps)
+     - 29.9 ps (44.3 ps)
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: the locked bench's ``registers`` run and the netlists' ``core_reset`` and
+       ``both_reset`` runs at exactly 1.000 ns (``signoff/pending``)
+
+The latest clock pin is count bank 5's macro at 330.1 ps at SS, 43 ps after the register mean, against
+297.5 ps in release 1.4; the chip's tree balances the block's clock port, so that does not move the
+chip's budget, which stays below 350 ps. At 1.0 GHz the tightest port paths are ``copy_ready`` into
+the credit test (+23.7 ps), ``credit_valid`` (+44.7 ps) and ``free_ready`` (+60.0 ps), each against
+its budget in ps. The open items at 1.0 GHz are the bench's own: its fixed 10 ns APB clock and 160 ns
+resets are whole numbers of 1.000 ns core periods, which its ``registers`` run cannot sweep and at which
+the netlists' reset runs race the bench's count of the reset's release; the same netlists pass those
+runs at 0.998 and 1.002 ns and at 893 MHz.
+
 The chip's own drop budget stays within 3% per rail with either release's figures, and its insertion
 delay stays below 350 ps, so the slice balances with its neighbours as before. A spare flop is on an
 ungated leaf of ``core_clk`` and off the scan chains, as in the base. The derivative takes one-copy

@@ -623,3 +623,8 @@ Only the power at the workload changes, from 59.1 to 36.1 mW at TT (estimate on 
 views), because the kit's SRAM view charges the full clock energy on every edge of a macro's clock, and
 the gates stop that clock in the cycles in which the macro is not accessed.
 
+Release 1.5 of ``perham_repl_b8`` adds a 1.0 GHz grade: ``core_clk`` may run at 1.000 ns as well as at
+1.1198 ns, from the same layout, with ``apb_clk`` at 100 MHz and every port budget unchanged in ps.
+Nothing else at the ports changes: formats, registers, rates and held-descriptor counts are release
+1.4's, and the latencies stay 6 cycles to the first copy and 5 to a freed pointer in the ``latency``
+run (limits 7 and 5), so in time they shrink with the period. The RTL is release 1.4's.

@@ -200,7 +200,7 @@ Clocks, resets and modes
      - shift
      - insertion delay
    * - ``core_clk``
-     - 1.1198 ns (893 MHz)
+     - 1.1198 ns (893 MHz); the derivative from release 1.5 also 1.000 ns (1.0 GHz, Speed grade)
      - 10 ns
      - at most 350 ps at every flop and macro clock pin
    * - ``apb_clk``
@@ -848,3 +848,268 @@ a real macro spends less with its chip enable low, so 23.0 mW is an upper bound 
 and the figure stays an estimate on typical-only SRAM views. The gates also remove the clock tree's
 last branch to every idle macro, which is a real gain. The static drop fell from 1.15% and 1.06% to
 0.58% and 0.58% with the macros' lower power.
+
+Speed grade (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's faster grade clocks the traffic manager at 1.0 GHz. Release 1.5 of ``perham_repl_b8`` has
+one layout, built at a core period of 1.000 ns, and is signed off twice from it: at 893 MHz under
+``signoff/perham_repl_b8.toml`` and at 1.0 GHz under ``signoff/perham_repl_b8_1g.toml``, which
+includes the specification's limits for the grade (``signoff/perham_repl_b8_1g.limits.toml``: the
+core clock at 1.000 ns, every uncertainty, the shift clock and every port budget unchanged in ps). The
+cell name, ports, pin shapes, pin order and outline are release 1.2's, with the ``[frozen]`` table in
+both configurations.
+
+Period and constraints. The functional and shift constraints take the core period from
+``CORE_PERIOD_PS`` and default to 1119.8 ps, so the base's synthesis, repair and final DEF do not move
+(release 1.2's final DEF rebuilds byte for byte from the head). The clock, both crossing bounds and
+the reset-input bound follow the variable: a crossing's word must settle within one period of the
+core side's synchronizers, and a reset's assertion within one core period, at either grade. The
+derivative's flow configuration sets 1000, which its synthesis and every layout stage read. Each
+derivative configuration reads the same netlist, database and GDS through a design file of its own,
+``b8/design.json`` at 1.1198 ns and ``b8/design_1g.json`` at 1.000 ns (they differ in that clock
+alone), because the sign-off takes the bench period and the power from the design's clocks: the
+893 MHz sign-off measures its power at 1119.8 ps and the 1.0 GHz one at 1000 ps. The 1.0 GHz
+configuration's modes set ``CORE_PERIOD_PS`` to 1000. The hand-off views are timed at 1000 ps, and
+the Liberty models' comment and the model constraints say so.
+
+.. list-table:: Port budgets, with what they leave inside the block after 34 ps of setup uncertainty (ps)
+   :header-rows: 1
+
+   * - ports
+     - budget outside, in and out
+     - left inside at 1119.8
+     - left inside at 1000
+   * - ``desc_*``
+     - 450
+     - 635.8
+     - 516.0
+   * - ``copy_*``
+     - 505
+     - 580.8
+     - 461.0
+   * - ``credit_*`` (inputs)
+     - 615
+     - 470.8
+     - 351.0
+   * - ``dec_*``
+     - 560
+     - 525.8
+     - 406.0
+   * - ``free_*``
+     - 450
+     - 635.8
+     - 516.0
+   * - ``apb_p*`` (against ``apb_clk``, 10 ns)
+     - 4,000
+     - 5,966
+     - 5,966
+   * - ``scan_*`` (shift, 10 ns)
+     - 3,000
+     - 6,966
+     - 6,966
+
+Path classes. Timed at 1000 ps by the flow's timer with the final parasitics, release 1.4's own layout
+misses setup by up to 94.3 ps at SS at 1,325 endpoints. ``make b8-class-paths`` (``flow/class_paths.tcl``)
+reports the worst slack of each class at a stage, the endpoints under 0 and under 50 ps, and the cells
+and SLVT cells of the worst path:
+
+.. list-table:: Worst setup slack of each class at SS (ps, the flow's timer): release 1.4's final layout at 1119.8 and at 1000 ps, and release 1.5's at 1000 ps placed, after global routing and final (run r24)
+   :header-rows: 1
+
+   * - class
+     - 1.4 at 1119.8
+     - 1.4 at 1000 (endpoints under 0)
+     - 1.5 placed
+     - 1.5 global route
+     - 1.5 final (cells, SLVT)
+     - cause
+   * - credit ledger, the debit into ``outstanding_stored``
+     - +25.5
+     - -94.3 (789)
+     - +67.1
+     - +19.7
+     - +34.5 (32, 6)
+     - the debit's queue decode and 24-bit subtract
+   * - credit ledger, the credit test into ``head_credit``
+     - +28.0
+     - -91.8 (32)
+     - +65.2
+     - +11.5
+     - +15.0 (15, 9)
+     - ``copy_ready`` and the ledger through the 48-to-1 select and the compare
+   * - hand-off from ``iface_rd``
+     - +40.6
+     - -79.2 (283)
+     - +71.0
+     - +17.6
+     - +23.7 (36, 13)
+     - the interface slot's select into the cursor, count, tag and copy macro address
+   * - level 1 hop, read data into ``ready_q``
+     - +53.3
+     - -66.5 (1)
+     - +85.8
+     - +41.4
+     - +54.8 (28, 14)
+     - the entry macro's 218 ps read (typical-only view) and the class select
+   * - level 1 hop, into the entry macro address
+     - +57.3
+     - -62.5 (16)
+     - +83.0
+     - +21.2
+     - +49.8 (33, 3)
+     - the cursor's next address from read data
+   * - bank queues, count and pointers
+     - +38.3
+     - -81.5 (50)
+     - +71.1
+     - +21.7
+     - +36.5 (30, 2)
+     - the range operation's bank select into each bank queue
+   * - bank queues, ``range_room_q``
+     - +96.0
+     - -23.8 (1)
+     - +97.6
+     - +40.1
+     - +74.0 (33, 6)
+     - the room of all eight banks from ``set_rd``
+   * - flop-group clock gates of the count banks
+     - +71.0
+     - -48.8 (9)
+     - +163.9
+     - +37.9
+     - +51.5 (27, 9)
+     - the gate's clock arrives about 80 ps before its registers'
+   * - emitter ``out_data`` and ``corr_head`` from ``rd_ptr``
+     - +83.5
+     - -36.3 (41)
+     - +90.9
+     - +37.3
+     - +65.6 (32, 8)
+     - the pending entry's select by ``rd_ptr``
+   * - copy macro 0 read data into the pending FIFO and ``dropped``
+     - +97.2
+     - -22.6 (14)
+     - +74.6
+     - +34.8
+     - +48.3 (29, 1)
+     - the macro's read and the 16-bit count
+   * - freed-pointer merge into ``free_ptr``
+     - +94.2
+     - -25.6 (8)
+     - +115.1
+     - +37.5
+     - +42.0 (11, 3)
+     - the 8-to-1 merge of the banks' free stages
+   * - crossing bound, ``apb_clk`` to ``core_clk``
+     - +76.7
+     - -43.1 (16)
+     - +92.2
+     - +35.2
+     - +54.0 (26, 4)
+     - the bound is one core period and shrinks with it
+   * - the twelve SRAM clock gates' enables
+     - +114.8
+     - -5.0 (1)
+     - +230.8
+     - +109.5
+     - +160.5 (22, 0)
+     - the gate's clock about 78 ps before its macro's
+
+The flow's timer reads the flow's constraints, in which ``scan_en`` is free, and reads 12.6 ps less
+than the sign-off's worst slack in release 1.4 (+25.5 against +38.1 ps); in release 1.5's layout the
+sign-off reads +23.7 ps at 1.0 GHz against the flow's +15.0 ps. At placement the clocks are ideal, so
+the gates' early clock and the tree's skew are not yet in the figures; global routing is the lowest
+point, and the routed and extracted layout, after the routed ECO's repair, reads 3.5 to 51 ps better
+in each class.
+
+What changes. Nothing in the RTL. Synthesized at 1000 ps, the netlist maps the long paths for the
+period (its estimate missed by 7 ps where release 1.4's missed 1120 ps by 5), and the flow's setup
+repair sizes and swaps Vt on what is left, within the SLVT share: the first layout at 1000 ps on
+release 1.4's RTL closed every class at sign-off, with the worst slack at +23.7 ps from ``copy_ready``
+into ``head_credit``, +74.5 ps in shift, and hold at +28.8 ps at SS and +10.2 ps at FF (run r24;
++143.5 ps of setup at 893 MHz). So no class needed a change of logic depth,
+and the changes that the closure order allowed stay unused:
+
+- the credit test stays the exact compare of release 1.4: the copy's segments plus both in-flight
+  hazard terms against the queue's credit from ``limit_stored`` and ``outstanding_stored``. A one-bit
+  flag would not serve (a queue with a limit of 189 must pass three 63-segment copies in successive
+  cycles, the third by equality); an 8-bit clipped credit per queue registered from the ledger's next
+  state would, for about 384 flops and 140 um2, and is not needed;
+- the range operation's bank select is not registered, so the first copy keeps its 6 cycles (limit 7);
+- the freed-pointer merge is closed by Vt and size repair alone (+42.0 ps after routing), with no
+  register on its path, which keeps its 5 cycles;
+- no flop-group gate's enable moved, and the twelve SRAM gates' enables stay as release 1.4 built them,
+  since an earlier enable would bring back the stale first read of R31; they keep +160.5 ps;
+- one copy and one decrement per cycle, and the single-cycle hops at both list levels, stay.
+
+The floorplan, the tree hooks, the join delay of the SRAM gates and every flow setting are release
+1.4's; only the period changed. Global routing leaves 125 tracks of overflow (5 on M4, 120 on M6),
+against 221 (212 on M6) in release 1.4, and detailed routing resolves them.
+
+.. list-table:: Power at the workload, TT, by the sign-off's split (mW, ``flow/power_split.py`` on the sign-off's per-instance power; estimates on typical-only SRAM views)
+   :header-rows: 1
+
+   * - part
+     - release 1.4 at 893 MHz (r22)
+     - release 1.5 at 893 MHz (r24)
+     - release 1.5 at 1.0 GHz (r24)
+   * - macros, the specification's power per macro
+     - 20.6
+     - 20.6
+     - 20.6
+   * - macros, the kit's Liberty
+     - 7.57
+     - 7.57
+     - 7.57
+   * - flops
+     - 4.02
+     - 4.01
+     - 4.38
+   * - clock network
+     - 2.78
+     - 2.88
+     - 3.20
+   * - other logic
+     - 1.12
+     - 1.11
+     - 1.09
+   * - in all (``power_mw``)
+     - 36.09
+     - 36.17
+     - 36.85
+   * - of it, leakage of the standard cells (LVT, SLVT, RVT)
+     - 0.122 (0.085, 0.037, 0.000)
+     - 0.107 (0.086, 0.020, 0.000)
+     - 0.107 (0.086, 0.020, 0.000)
+
+The speed repair added no leakage: synthesized at 1000 ps, the netlist needed fewer late swaps, and
+the layout holds 1,400 SLVT cells (2.51% of instances) against release 1.4's 2,180 (3.89%), so the
+standard cells leak 0.015 mW less. The macros' leakage, 1.55 mW, is the same. The goals are at most
+40.0 mW at 893 MHz and at most 42.0 mW at 1.0 GHz. The kit's SRAM view gives the macros the same
+power at both grades in the sign-off's figures, which the table reports as measured.
+
+Area. The layout has 55,729 instances without taps and filler and 9,511.7 um2 of cells against 9,900
+(release 1.4: 56,045 and 9,568.7), and starts at 55.65% utilization on the plan's basis (limit
+56.5%, R35; the floorplan check still holds the derivative to release 1.3's 56%).
+
+The locked bench at exactly 1.000 ns. The bench's APB clock is 10 ns and its resets are 160 ns long,
+whatever the core period, and both are whole numbers of core periods at exactly 1.000 ns. At that
+period the 1.0 GHz sign-off finds three runs failing, all of them on the bench's side:
+
+- ``registers``, on the RTL and both netlists: the clear sweep steps the APB edge against the core edge
+  by 10 ns modulo the core period, which is 0, so the bench stops with its own check that the sweep
+  reaches its phase, before its first access. Run by hand at 0.998 and 1.002 ns the step is 20 ps an
+  APB period and the bench stops with its own check that the sweep reaches across the clearing cycle;
+- ``core_reset`` and ``both_reset``, on the synthesized and the final netlist only (the RTL passes):
+  a handshake is high in the bench's reset window one edge before the bench allows it. Both netlists
+  pass these runs at 0.998 and 1.002 ns. By reasoning, a reset that falls on a core edge rises on one
+  after 160 ns, and the zero-delay netlist takes the release on that edge, one edge before the bench
+  counts it, which no other period shows;
+- with ``registers`` failing, the sign-off measures no coverage and draws no mutants at 1.0 GHz.
+
+The testbench is locked for this release, and the 1.0 GHz limits lock the period at exactly 1.000 ns,
+so the two cannot both stand as the release asks. The items are listed in ``signoff/pending`` under
+``perham_repl_b8_1g``, the 1.0 GHz sign-off is SIGNOFF OPEN, and the same RTL and netlists pass every
+run, coverage and the mutant draw at 1.1198 ns in the 893 MHz sign-off. The design is not changed to
+step round the bench.
