@@ -228,6 +228,16 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 221 at global route
      - 0
      - 9,569
+   * - r24
+     - release 1.5, the derivative at 1.000 ns on release 1.4's RTL, working tree at ``15e7385``'s content
+     - whole derivative sign-off at 893 MHz and 1.0 GHz, before the record: at 1.0 GHz the bench,
+       gate-level, coverage and mutant checks fail on the locked bench at exactly 1.000 ns
+     - +23.7 at 1.0 GHz
+     - 0
+     - +10.2
+     - 125 at global route
+     - 0
+     - 9,512
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17 and r20
 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited by
