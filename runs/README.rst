@@ -238,7 +238,18 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 125 at global route
      - 0
      - 9,512
+   * - r25
+     - release 1.5 with 1.2 and 1.2.1, clean checkout of ``fe224ff``
+     - whole sign-off of four configurations with ``--record``: SIGNOFF PASS for 1.2, 1.2.1 and the
+       derivative at 893 MHz, SIGNOFF OPEN at 1.0 GHz (the locked bench's items)
+     - +23.7 at 1.0 GHz, +143.5 at 893 MHz
+     - 0
+     - +10.2
+     - 125 at global route
+     - 0
+     - 9,512
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17 and r20
-(``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited by
-hand. The figures of the rows r19 to r23 are the derivative's.
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22
+and r25 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
+by hand. The figures of the rows r19 to r25 are the derivative's; r24 and r25 give the 1.0 GHz slack
+first.

@@ -34,19 +34,43 @@ perham_repl_b8,bench_dec_rate_pct,100
 perham_repl_b8,bench_dec_rate_stress_pct,100
 perham_repl_b8,bench_first_copy_latency_cycles,6
 perham_repl_b8,bench_free_latency_cycles,5
-perham_repl_b8,cell_area_um2,9568.74
+perham_repl_b8,cell_area_um2,9511.67
 perham_repl_b8,core_area_um2,28688.1
 perham_repl_b8,die_area_um2,29444.7
 perham_repl_b8,excepted_endpoints,7436
 perham_repl_b8,exceptions,16
-perham_repl_b8,hold_slack_ns,0.010983
+perham_repl_b8,hold_slack_ns,0.0102
 perham_repl_b8,max_delays_ns,4.1198
 perham_repl_b8,period_ns,1.1198
-perham_repl_b8,power_mw,36.0885
-perham_repl_b8,setup_slack_ns,0.038083
-perham_repl_b8,synth_cells,47288
+perham_repl_b8,power_mw,36.1691
+perham_repl_b8,setup_slack_ns,0.143463
+perham_repl_b8,synth_cells,48247
 perham_repl_b8,timed_endpoints,56404
-perham_repl_b8,wire_length_um,449017
+perham_repl_b8,wire_length_um,468615
+perham_repl_b8_1g,bench_copy_rate_aligned_pct,100
+perham_repl_b8_1g,bench_copy_rate_line_pct,100
+perham_repl_b8_1g,bench_copy_rate_pct,100
+perham_repl_b8_1g,bench_copy_rate_stress_pct,100
+perham_repl_b8_1g,bench_cycles,17704
+perham_repl_b8_1g,bench_dec_rate_aligned_pct,100
+perham_repl_b8_1g,bench_dec_rate_line_pct,100
+perham_repl_b8_1g,bench_dec_rate_pct,100
+perham_repl_b8_1g,bench_dec_rate_stress_pct,100
+perham_repl_b8_1g,bench_first_copy_latency_cycles,6
+perham_repl_b8_1g,bench_free_latency_cycles,5
+perham_repl_b8_1g,cell_area_um2,9511.67
+perham_repl_b8_1g,core_area_um2,28688.1
+perham_repl_b8_1g,die_area_um2,29444.7
+perham_repl_b8_1g,excepted_endpoints,7436
+perham_repl_b8_1g,exceptions,16
+perham_repl_b8_1g,hold_slack_ns,0.0102
+perham_repl_b8_1g,max_delays_ns,4
+perham_repl_b8_1g,period_ns,1
+perham_repl_b8_1g,power_mw,36.8505
+perham_repl_b8_1g,setup_slack_ns,0.023663
+perham_repl_b8_1g,synth_cells,48247
+perham_repl_b8_1g,timed_endpoints,56404
+perham_repl_b8_1g,wire_length_um,468615
 perham_repl_eco1,bench_copy_rate_aligned_pct,81.433
 perham_repl_eco1,bench_copy_rate_line_pct,100
 perham_repl_eco1,bench_copy_rate_pct,100
