@@ -248,6 +248,16 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 125 at global route
      - 0
      - 9,512
+   * - r26
+     - release 1.5, clean checkout of ``b0141e8``
+     - whole sign-off of four configurations with ``--release``: SIGNOFF PASS for 1.2, 1.2.1 and the
+       derivative at 893 MHz, SIGNOFF FAIL at 1.0 GHz on the locked bench's listed items alone
+     - +23.7 at 1.0 GHz, +143.5 at 893 MHz
+     - 0
+     - +10.2
+     - 125 at global route
+     - 0
+     - 9,512
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22
 and r25 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
