@@ -1,5 +1,5 @@
 r26: release 1.5, signed off with --release
-==========================================
+===========================================
 
 ``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of commit ``b0141e8``, the release
 commit of release 1.5, with an empty build folder, and took 53 minutes (3,188 s). A first release run on the same
