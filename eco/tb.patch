@@ -1,7 +1,7 @@
 --- a/tb/perham_repl_tb.sv
 +++ b/tb/perham_repl_tb.sv
-@@ -2039,10 +2039,24 @@
-     apb_check(REG_QUEUE_INDEX, 0, "QUEUE_INDEX after the second APB reset");
+@@ -2230,10 +2230,24 @@
+                      SWEEP_PHASE * core_period_seen));
    endtask
  
 -  // an access to ERR_CREDIT with an out-of-range credit return whose credit_valid rises `lead` core edges
@@ -26,10 +26,10 @@
 +  // crossing takes the same number of core cycles each time. A core reset falls after edge `reset_lead`.
 +  task automatic clear_race_trial(int index, bit write, int lead, output logic [31:0] data,
 +                                 input int reset_lead = -1);
-     realtime start;
-     realtime period;
-     realtime step;
-@@ -2069,15 +2083,35 @@
+     int first_edge;
+     bit error;
+     apb_place_edge();
+@@ -2242,15 +2256,35 @@
      #(APB_SKEW_NS);
      apb_free_time = $realtime;
      fork
@@ -68,17 +68,17 @@
    task automatic test_registers();
      logic [31:0] data;
      int head;
-@@ -2186,7 +2220,7 @@
-       int clear_lead;
+@@ -2364,7 +2398,7 @@
+       $display("clear sweep: span %0d core edges, leads %0d to %0d", sweep_span(), lead_low, lead_high);
        clear_lead = -1;
-       for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
+       for (int lead = lead_low; lead <= lead_high; lead++) begin
 -        clear_race_trial(0, lead, data);
 +        clear_race_trial(ERR_CREDIT, 0, lead, data);
          if (data > 1) fail($sformatf("ERR_CREDIT reads %0d with one event", data));
          if (data == 0 && clear_lead < 0) clear_lead = lead;
          if (data == 1 && clear_lead >= 0)
-@@ -2203,14 +2237,15 @@
-         for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
+@@ -2381,14 +2415,15 @@
+         for (int lead = lead_low; lead <= lead_high; lead++) begin
            for (int k = 0; k < 2; k++) manual_return_q.push_back(return_t'{0, 127, 1});
            cycles(8);
 -          clear_race_trial(1, lead, data);
@@ -98,7 +98,7 @@
          end
        end
      end
-@@ -2264,6 +2299,113 @@
+@@ -2442,6 +2477,122 @@
      check_credit(0, error ? 0 : 555);
    endtask
  
@@ -127,10 +127,18 @@
 +    if (count_model[zero_pointer] != 0) fail("bench: the zero-count pointer has a count");
 +  endtask
 +
-+  // the first lead whose event a read of the counter misses, which puts that event in the clearing cycle
-+  localparam int CLEAR_LOW = 13;
-+  localparam int CLEAR_HIGH = 22;
++  // the first lead whose event a read of the counter misses, which puts that event in the clearing cycle;
++  // the window runs from 5 edges before the end of the crossing's span to 4 after it, 13 to 22 at
++  // 1.1198 ns
 +  int clear_leads[ERRORS] = '{default: -1};
++
++  function automatic int clear_low();
++    return sweep_span() - SWEEP_SPAN_SET + 13;
++  endfunction
++
++  function automatic int clear_high();
++    return sweep_span() - SWEEP_SPAN_SET + 22;
++  endfunction
 +
 +  task automatic find_clear_lead(int index, int low, int high, output int clear_lead);
 +    logic [31:0] data;
@@ -181,8 +189,9 @@
 +  task automatic test_clear_event();
 +    int clear_lead;
 +    if (zero_pointer < 0) error_sources();
++    $display("clear sweep: span %0d core edges, clearing window %0d to %0d", sweep_span(), clear_low(), clear_high());
 +    for (int index = 0; index < ERRORS; index++) begin
-+      find_clear_lead(index, CLEAR_LOW, CLEAR_HIGH, clear_lead);
++      find_clear_lead(index, clear_low(), clear_high(), clear_lead);
 +      if (clear_leads[index] >= 0) clear_write_sweep(index, clear_lead - 2, clear_lead + 2, clear_lead);
 +    end
 +  endtask
@@ -196,7 +205,7 @@
 +    int clearing_edge;
 +    if (zero_pointer < 0) error_sources();
 +    for (int index = 0; index < ERRORS; index++) begin
-+      if (clear_leads[index] < 0) find_clear_lead(index, CLEAR_LOW, CLEAR_HIGH, clear_lead);
++      if (clear_leads[index] < 0) find_clear_lead(index, clear_low(), clear_high(), clear_lead);
 +      if (clear_leads[ERR_DESC] < 0 || clear_leads[index] < 0) continue;
 +      clearing_edge = clear_leads[ERR_DESC] + 2;
 +      error_cause(index);
@@ -212,7 +221,7 @@
    function automatic void bench_init();
      foreach (auto_return_off[q]) auto_return_off[q] = 0;
      foreach (ceiling_until[q]) begin
-@@ -2337,8 +2479,14 @@
+@@ -2511,8 +2662,14 @@
        "preempt": test_preempt();
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();

@@ -94,19 +94,55 @@ module perham_repl_tb;
     .scan_out(scan_out)
   );
 
+  // The core clock's own process counts its rising edges and keeps the time of the last one and the
+  // period between the last two, as the simulator rounds them. A case that releases the core reset
+  // on a rising edge asks this process to do so, in the same step as the edge, and the edge's number
+  // is then this process's count, not that of a process that races the edge.
+  int core_edges = 0;
+  realtime core_rise_time = 0.0;
+  realtime core_period_seen = 0.0;
+  bit core_release_on_edge = 0;
+  int core_release_edge = -1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_seen = period_ns;
     forever begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
+      if (core_clk) begin
+        if (core_edges > 0) core_period_seen = $realtime - core_rise_time;
+        core_edges++;
+        core_rise_time = $realtime;
+        if (core_release_on_edge) begin
+          core_release_on_edge = 0;
+          core_release_edge = core_edges;
+          core_rst_n = 1'b1;
+        end
+      end
     end
   end
 
+  // The APB clock runs free at 10 ns, asynchronous to the core clock. A case may ask for its next
+  // rising edge at an offset after a core rising edge (apb_place_ns); the process then lengthens the
+  // low phase before that edge until the offset is reached, by less than one core period, so that no
+  // phase falls below 5 ns. The time of the last edge serves releases placed away from its edges.
+  real apb_place_ns = -1.0;
+  realtime apb_edge_time = 0.0;
+
   initial begin
+    realtime target;
     #(APB_PHASE_NS);
     forever begin
       apb_clk = ~apb_clk;
+      apb_edge_time = $realtime;
       #(APB_HALF_NS);
+      if (!apb_clk && apb_place_ns >= 0.0) begin
+        target = core_rise_time + apb_place_ns;
+        while (target < $realtime) target += core_period_seen;
+        #(target - $realtime);
+        apb_place_ns = -1.0;
+      end
     end
   end
 
@@ -116,7 +152,6 @@ module perham_repl_tb;
   int failures = 0;
   int cyc = 0;
   int acyc = 0;
-  realtime core_edge_time = 0.0;
   int watchdog_cycles = 60000;
   int credit_queues = 64;
 
@@ -551,9 +586,10 @@ module perham_repl_tb;
     core_in_reset = 1;
   end
 
+  // A release on an edge counts as one just before it; the edge's number is the clock process's.
   always @(posedge core_rst_n) begin
     if (core_fall_seen) begin
-      core_rise_edge = cyc;
+      core_rise_edge = core_release_edge == core_edges ? core_release_edge - 1 : cyc;
       core_in_reset = 0;
       core_reset_done = 1;
       core_side_flush();
@@ -584,7 +620,6 @@ module perham_repl_tb;
     int list;
 
     cyc++;
-    core_edge_time = $realtime;
     if (cyc > watchdog_cycles) begin
       fail($sformatf("watchdog: run passed %0d cycles", watchdog_cycles));
       $display("BENCH FAIL %s watchdog", test_name);
@@ -988,10 +1023,60 @@ module perham_repl_tb;
     while (offer(list, cls, segments, mode) < 0) @(posedge core_clk);
   endtask
 
-  // resets
+  // Resets. A pulse lasts at least its length and ends at a stated place: a core reset a quarter of
+  // the period after a core rising edge, an APB reset 2.5 ns after an APB rising edge (the middle of
+  // its high phase), and both resets together at the first quarter or three-quarter point of a core
+  // period that lies at least EDGE_CLEAR_NS from every edge of the APB clock. None of them then
+  // falls on an edge of the clock that it is released into, at any core period.
+  localparam real CORE_RELEASE_PHASE = 0.25;
+  localparam real APB_RELEASE_NS = 2.5;
+  localparam real EDGE_CLEAR_NS = 0.1;
+
+  task automatic core_release_wait();
+    @(posedge core_clk);
+    #(CORE_RELEASE_PHASE * core_period_seen);
+  endtask
+
+  task automatic apb_release_wait();
+    @(posedge apb_clk);
+    #(APB_RELEASE_NS);
+  endtask
+
+  // distance from a coming time to the nearest edge of the APB clock, while no edge is being placed
+  function automatic realtime apb_edge_distance(realtime t);
+    realtime d;
+    d = t - apb_edge_time;
+    d = d - APB_HALF_NS * $floor(d / APB_HALF_NS);
+    return d < APB_HALF_NS - d ? d : APB_HALF_NS - d;
+  endfunction
+
+  task automatic both_release_wait();
+    realtime t;
+    int tried;
+    if (apb_place_ns >= 0.0) fail("bench: both resets released while an APB edge is being placed");
+    tried = 0;
+    forever begin
+      @(posedge core_clk);
+      t = -1.0;
+      for (int k = 0; k < 2 && t < 0.0; k++)
+        if (apb_edge_distance($realtime + (0.25 + 0.5 * k) * core_period_seen) >= EDGE_CLEAR_NS)
+          t = $realtime + (0.25 + 0.5 * k) * core_period_seen;
+      if (t >= 0.0) begin
+        #(t - $realtime);
+        break;
+      end
+      tried++;
+      if (tried > 100) begin
+        fail("bench: no release of both resets away from the edges of both clocks");
+        break;
+      end
+    end
+  endtask
+
   task automatic core_reset_pulse(real length_ns);
     core_rst_n = 1'b0;
     #(length_ns);
+    core_release_wait();
     core_rst_n = 1'b1;
   endtask
 
@@ -1000,6 +1085,7 @@ module perham_repl_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     #(length_ns);
+    apb_release_wait();
     apb_rst_n = 1'b1;
   endtask
 
@@ -1009,8 +1095,19 @@ module perham_repl_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     #(length_ns);
+    both_release_wait();
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
+  endtask
+
+  // A core reset released on a core rising edge, by the core clock's own process. The block may take
+  // the release on that edge or on the next one. The bench's reset windows count from the earlier,
+  // and the case checks that the handshakes open on one of the two.
+  task automatic core_reset_pulse_on_edge(real length_ns);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_release_on_edge = 1;
+    wait (core_rst_n === 1'b1);
   endtask
 
   task automatic read_config();
@@ -1889,6 +1986,58 @@ module perham_repl_tb;
     apb_cycles(6);
     check_limit(2, error ? 0 : 777);
     check_credit(2, error ? 0 : 777);
+
+    core_reset_on_edge();
+  endtask
+
+  // the edges, counted as `cyc`, after which desc_ready and dec_ready are first seen high
+  task automatic open_edges(output int desc_edge, output int dec_edge);
+    int waited;
+    desc_edge = -1;
+    dec_edge = -1;
+    waited = 0;
+    while ((desc_edge < 0 || dec_edge < 0) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+      if (desc_edge < 0 && desc_ready === 1'b1) desc_edge = cyc;
+      if (dec_edge < 0 && dec_ready === 1'b1) dec_edge = cyc;
+    end
+    if (desc_edge < 0 || dec_edge < 0) fail("desc_ready or dec_ready not high within 200 cycles of a core reset");
+  endtask
+
+  // A core reset released on a core rising edge N, with the block idle. After a release between two
+  // edges the handshakes open a fixed number of edges after the first edge after the release; after
+  // one on edge N they open as if the release came just before N or just after it, both handshakes
+  // alike, and on no other edge.
+  task automatic core_reset_on_edge();
+    int desc_edge;
+    int dec_edge;
+    int desc_lag;
+    int dec_lag;
+    int taken;
+    drain(2000, "before the releases on an edge");
+    core_reset_pulse(RESET_MIN_NS);
+    open_edges(desc_edge, dec_edge);
+    desc_lag = desc_edge - (core_rise_edge + 1);
+    dec_lag = dec_edge - (core_rise_edge + 1);
+    $display("core reset released between edges: desc_ready opens %0d and dec_ready %0d edges after the first edge after it",
+             desc_lag, dec_lag);
+    for (int k = 0; k < 4; k++) begin
+      cycles(3 + 5 * k);
+      core_reset_pulse_on_edge(RESET_MIN_NS + 0.37 * k);
+      open_edges(desc_edge, dec_edge);
+      taken = desc_edge - desc_lag - core_release_edge;
+      if (taken != 0 && taken != 1)
+        fail($sformatf("core reset released on edge %0d: desc_ready opens after edge %0d, expected %0d or %0d",
+                       core_release_edge, desc_edge, core_release_edge + desc_lag, core_release_edge + desc_lag + 1));
+      else if (dec_edge - dec_lag - core_release_edge != taken)
+        fail($sformatf("core reset released on edge %0d: dec_ready opens after edge %0d, desc_ready after edge %0d",
+                       core_release_edge, dec_edge, desc_edge));
+      else
+        $display("core reset released on edge %0d: taken on edge %0d", core_release_edge, core_release_edge + taken);
+    end
+    apb_cycles(6);
+    check_limit(0, 0);
   endtask
 
   // one reset at its minimum length at a given cycle of a limit access's crossing
@@ -2056,31 +2205,38 @@ module perham_repl_tb;
     apb_check(REG_QUEUE_INDEX, 0, "QUEUE_INDEX after the second APB reset");
   endtask
 
+  // The clear sweep's phase: every access of a sweep starts on an APB rising edge placed this share
+  // of the core period after a core rising edge, so that its crossing takes the same core cycles
+  // each time, at any core period.
+  localparam real SWEEP_PHASE = 0.4;
+
+  // Core rising edges after the access's first APB edge up to the end of its second APB period, the
+  // span of the request's crossing: 18 at 1.1198 ns, 20 at 1.000, 0.998 and 1.002 ns, 16 at 1.25 ns.
+  // The sweep windows were set at 1.1198 ns, where the span is SWEEP_SPAN_SET, and move with it.
+  localparam int SWEEP_SPAN_SET = 18;
+
+  function automatic int sweep_span();
+    return int'($floor((4.0 * APB_HALF_NS + SWEEP_PHASE * core_period_seen) / core_period_seen));
+  endfunction
+
+  // the next APB rising edge, placed at the sweep's phase
+  task automatic apb_place_edge();
+    realtime phase;
+    apb_place_ns = SWEEP_PHASE * core_period_seen;
+    while (apb_place_ns >= 0.0) @(posedge apb_clk);
+    phase = $realtime - core_rise_time;
+    if (phase < SWEEP_PHASE * core_period_seen - 0.0015 || phase > SWEEP_PHASE * core_period_seen + 0.0015)
+      fail($sformatf("bench: apb_clk placed %0.4f ns after a core edge, not %0.4f ns", phase,
+                     SWEEP_PHASE * core_period_seen));
+  endtask
+
   // an access to ERR_CREDIT with an out-of-range credit return whose credit_valid rises `lead` core edges
   // after the access starts. Every access starts at one phase of apb_clk against core_clk, so that its
   // crossing takes the same number of core cycles each time.
   task automatic clear_race_trial(bit write, int lead, output logic [31:0] data);
-    realtime start;
-    realtime period;
-    realtime step;
-    realtime width;
-    realtime phase;
     int first_edge;
-    int waited;
     bit error;
-    @(posedge core_clk);
-    start = $realtime;
-    @(posedge core_clk);
-    period = $realtime - start;
-    step = 2.0 * APB_HALF_NS - period * $floor(2.0 * APB_HALF_NS / period);
-    width = 0.999 * (step < period - step ? step : period - step);
-    waited = 0;
-    do begin
-      @(posedge apb_clk);
-      phase = $realtime - core_edge_time;
-      waited++;
-    end while ((phase < 0.4 * period || phase >= 0.4 * period + width) && waited < 100);
-    if (waited >= 100) fail("bench: apb_clk never reached the phase of the clear sweep");
+    apb_place_edge();
 
     first_edge = cyc;
     #(APB_SKEW_NS);
@@ -2196,13 +2352,18 @@ module perham_repl_tb;
 
     // an error event swept over the cycles around a clearing write. A read samples the counter in the
     // cycle in which a write clears it, so the first lead that a read misses puts the event in that cycle.
+    // The leads run from 6 edges before the end of the crossing's span to 6 after it, 12 to 24 at
+    // 1.1198 ns.
     begin
-      localparam int LEAD_LOW = 12;
-      localparam int LEAD_HIGH = 24;
+      int lead_low;
+      int lead_high;
       logic [31:0] value;
       int clear_lead;
+      lead_low = sweep_span() - SWEEP_SPAN_SET + 12;
+      lead_high = sweep_span() - SWEEP_SPAN_SET + 24;
+      $display("clear sweep: span %0d core edges, leads %0d to %0d", sweep_span(), lead_low, lead_high);
       clear_lead = -1;
-      for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
+      for (int lead = lead_low; lead <= lead_high; lead++) begin
         clear_race_trial(0, lead, data);
         if (data > 1) fail($sformatf("ERR_CREDIT reads %0d with one event", data));
         if (data == 0 && clear_lead < 0) clear_lead = lead;
@@ -2214,10 +2375,10 @@ module perham_repl_tb;
         error_model[ERR_CREDIT] = 0;
       end
       $display("clear sweep: a read of ERR_CREDIT misses an event from lead %0d", clear_lead);
-      if (clear_lead <= LEAD_LOW || clear_lead >= LEAD_HIGH) begin
+      if (clear_lead <= lead_low || clear_lead >= lead_high) begin
         fail("bench: the clear sweep does not reach across the clearing cycle");
       end else begin
-        for (int lead = LEAD_LOW; lead <= LEAD_HIGH; lead++) begin
+        for (int lead = lead_low; lead <= lead_high; lead++) begin
           for (int k = 0; k < 2; k++) manual_return_q.push_back(return_t'{0, 127, 1});
           cycles(8);
           clear_race_trial(1, lead, data);
@@ -2334,11 +2495,7 @@ module perham_repl_tb;
       core_rst_n = 1'b1;
       apb_rst_n = 1'b1;
       #(0.25);
-      core_rst_n = 1'b0;
-      apb_rst_n = 1'b0;
-      #(RESET_MIN_NS + 3.3);
-      core_rst_n = 1'b1;
-      apb_rst_n = 1'b1;
+      both_reset_pulse(RESET_MIN_NS);
       apb_cycles(5);
       read_config();
     end
