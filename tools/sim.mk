@@ -141,3 +141,68 @@ sim-b8-gate-miss: b8-sources
 	    echo "sim-b8-gate-miss: failed as it must, first at $${first#Scope: }";; \
 	  *) echo "sim-b8-gate-miss: failed, but first at '$${first#Scope: }', see $(SIM_MISS_BUILD)/poppy/latency.log"; exit 1;; \
 	esac
+
+# Every bench case at several core periods, under the simulator, side by side (make bench-periods):
+# the derivative's RTL, synthesized and final netlists at each of BENCH_PERIODS, and the base's and
+# the metal-only change's RTL and netlists at BENCH_BASE_PERIODS. The sign-off runs the bench at its
+# design file's period only. The netlists are the built ones; the kit's models name only RVT cells,
+# so each netlist is simulated as RVT. make sim-b8-idle-gates runs the idle_gates case alone.
+BENCH_PERIODS ?= 1.1198 1.000 0.998 1.002 1.25
+BENCH_BASE_PERIODS ?= 1.1198
+BENCH_CASES = workload stress line_rate latency credit lists backpressure preempt core_reset apb_reset registers both_reset
+BENCH_ECO_CASES = $(BENCH_CASES) clear_event clear_reset
+BENCH_B8_CASES = $(BENCH_ECO_CASES) idle_gates
+BENCH_RUNS_DIR ?= build/bench-periods
+BENCH_JOBS ?= 12
+BENCH_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_B8_OPTIONS = $(addprefix +define+,$(SIM_B8_DEFINES))
+BENCH_B8_BENCH = $(SIM_B8_SRC)/tb/repl_model_pkg.sv $(SIM_B8_SRC)/tb/perham_repl_tb.sv tb/sram_clock_monitor.sv
+BENCH_ECO_BENCH = build/eco/src/tb/repl_model_pkg.sv build/eco/src/tb/perham_repl_tb.sv
+BENCH_BASE_BENCH = tb/repl_model_pkg.sv tb/perham_repl_tb.sv
+
+# file lists: LIST DIR, NAME, then the bench, and the RTL or a netlist
+bench_rtl_list = realpath $(3) $(4) $(SIM_KIT_CELLS) > $(1)/$(2).f
+bench_netlist_list = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(4) > $(1)/$(2)_rvt.v && \
+	realpath $(BENCH_CELL_MODELS)/asap7sc7p5t_*.v $(BENCH_CELL_MODELS)/empty.v models/*.sv $(1)/$(2)_rvt.v $(3) > $(1)/$(2).f
+# plan lines: NAME, periods, cases, further options
+bench_plan = for period in $(2); do for run in $(3); do echo "$(1) $$period $$run $(BENCH_LISTS)/$(1).f $(4)"; done; done
+
+BENCH_LISTS = $(BENCH_RUNS_DIR)/lists
+.PHONY: bench-periods sim-b8-idle-gates
+bench-periods: b8-sources eco-sources
+	@rm -rf $(BENCH_RUNS_DIR) && mkdir -p $(BENCH_LISTS)
+	@$(call bench_rtl_list,$(BENCH_LISTS),b8_rtl,$(BENCH_B8_BENCH),$(SIM_B8_SRC)/rtl/*.sv $(SIM_B8_SRC)/models/*.sv)
+	@$(call bench_netlist_list,$(BENCH_LISTS),b8_synth,$(BENCH_B8_BENCH),build/b8/synth/perham_repl_b8.v)
+	@$(call bench_netlist_list,$(BENCH_LISTS),b8_final,$(BENCH_B8_BENCH),build/b8/final/perham_repl_b8.v)
+	@$(call bench_rtl_list,$(BENCH_LISTS),base_rtl,$(BENCH_BASE_BENCH),rtl/*.sv models/*.sv)
+	@$(call bench_netlist_list,$(BENCH_LISTS),base_synth,$(BENCH_BASE_BENCH),build/flow/synth/perham_repl.v)
+	@$(call bench_netlist_list,$(BENCH_LISTS),base_final,$(BENCH_BASE_BENCH),build/flow/final/perham_repl.v)
+	@$(call bench_rtl_list,$(BENCH_LISTS),eco_rtl,$(BENCH_ECO_BENCH),build/eco/src/rtl/*.sv models/*.sv)
+	@$(call bench_netlist_list,$(BENCH_LISTS),eco_synth,$(BENCH_ECO_BENCH),build/eco/synth/perham_repl.v)
+	@$(call bench_netlist_list,$(BENCH_LISTS),eco_final,$(BENCH_ECO_BENCH),build/eco/final/perham_repl.v)
+	@{ $(call bench_plan,b8_rtl,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS)); \
+	   $(call bench_plan,b8_synth,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS) -nospecify); \
+	   $(call bench_plan,b8_final,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS) -nospecify); \
+	   $(call bench_plan,base_rtl,$(BENCH_BASE_PERIODS),$(BENCH_CASES),); \
+	   $(call bench_plan,base_synth,$(BENCH_BASE_PERIODS),$(BENCH_CASES),-nospecify); \
+	   $(call bench_plan,base_final,$(BENCH_BASE_PERIODS),$(BENCH_CASES),-nospecify); \
+	   $(call bench_plan,eco_rtl,$(BENCH_BASE_PERIODS),$(BENCH_ECO_CASES),); \
+	   $(call bench_plan,eco_synth,$(BENCH_BASE_PERIODS),$(BENCH_ECO_CASES),-nospecify); \
+	   $(call bench_plan,eco_final,$(BENCH_BASE_PERIODS),$(BENCH_ECO_CASES),-nospecify); } | \
+	  tools/bench_runs.sh $(BENCH_RUNS_DIR) $(BENCH_JOBS)
+
+# The derivative's SRAM clock gates with the block idle, on its RTL and both netlists: twelve
+# macros clocked during traffic and none in two windows of 2000 core cycles that start 32 cycles
+# after the traffic drained, with no input and no APB access. It runs on the sources as they stand
+# in build/b8/src, which make b8-sources writes, and never writes them itself.
+IDLE_DIR = build/tb-b8-idle
+sim-b8-idle-gates:
+	@if [ ! -f $(SIM_B8_SRC)/.patched ]; then echo "SIM B8 IDLE GATES FAIL: no sources, run make b8-sources"; exit 1; fi
+	@rm -rf $(IDLE_DIR) && mkdir -p $(IDLE_DIR)/lists
+	@$(call bench_rtl_list,$(IDLE_DIR)/lists,b8_rtl,$(BENCH_B8_BENCH),$(SIM_B8_SRC)/rtl/*.sv $(SIM_B8_SRC)/models/*.sv)
+	@$(call bench_netlist_list,$(IDLE_DIR)/lists,b8_synth,$(BENCH_B8_BENCH),build/b8/synth/perham_repl_b8.v)
+	@$(call bench_netlist_list,$(IDLE_DIR)/lists,b8_final,$(BENCH_B8_BENCH),build/b8/final/perham_repl_b8.v)
+	@if { echo "b8_rtl $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_rtl.f $(BENCH_B8_OPTIONS)"; \
+	      echo "b8_synth $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_synth.f $(BENCH_B8_OPTIONS) -nospecify"; \
+	      echo "b8_final $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_final.f $(BENCH_B8_OPTIONS) -nospecify"; } | \
+	  tools/bench_runs.sh $(IDLE_DIR) 3; then echo "SIM B8 IDLE GATES PASS"; else echo "SIM B8 IDLE GATES FAIL"; exit 1; fi
