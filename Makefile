@@ -74,7 +74,41 @@ base_signoff_run = signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(S
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done;
 signoff: views eco-views eco-synth b8-views b8-frozen-start
+	@$(MAKE) --no-print-directory check-layout-digests
 	@status=0; $(base_signoff_run) $(eco_signoff_run) $(b8_signoff_run) exit $$status
+
+# The release's netlist and layouts, as digests: the derivative's synthesized netlist and the final
+# DEFs of the base, its metal-only change and the derivative. make signoff compares the built files
+# with the committed digests first and stops on a difference; make layout-digests writes them again
+# after a change that a release makes on purpose.
+LAYOUT_DIGESTS = signoff/layout_digests.txt
+LAYOUT_DIGEST_RELEASE ?= release 1.5.1
+LAYOUT_DIGEST_FILES = build/b8/synth/perham_repl_b8.v build/flow/final/perham_repl.def \
+	build/eco/final/perham_repl.def build/b8/final/perham_repl_b8.def
+.PHONY: layout-digests check-layout-digests test-layout-digests
+layout-digests:
+	python3 flow/layout_digests.py --write $(LAYOUT_DIGESTS) --release "$(LAYOUT_DIGEST_RELEASE)" $(LAYOUT_DIGEST_FILES)
+
+check-layout-digests:
+	@python3 flow/layout_digests.py --check $(LAYOUT_DIGESTS)
+
+# the comparison on a copy of the base's final DEF with one placement moved by a grid step, which
+# it must name
+DIGEST_TEST_DIR = build/tests/layout_digests
+test-layout-digests:
+	@rm -rf $(DIGEST_TEST_DIR) && mkdir -p $(DIGEST_TEST_DIR)
+	@awk '!done && / PLACED \( [0-9]+ [0-9]+ \) /{ match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
+		sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 54)); done = 1 } { print }' build/flow/final/perham_repl.def \
+		> $(DIGEST_TEST_DIR)/perham_repl.def
+	@test "$$(diff build/flow/final/perham_repl.def $(DIGEST_TEST_DIR)/perham_repl.def | grep -c '^[<>]')" = 2
+	@if python3 flow/layout_digests.py --check $(LAYOUT_DIGESTS) \
+		--replace build/flow/final/perham_repl.def=$(DIGEST_TEST_DIR)/perham_repl.def > $(DIGEST_TEST_DIR)/check.log; then \
+		cat $(DIGEST_TEST_DIR)/check.log; echo "test-layout-digests: passed an edited DEF"; exit 1; \
+	elif grep -q '^differs  build/flow/final/perham_repl.def: ' $(DIGEST_TEST_DIR)/check.log; then \
+		cat $(DIGEST_TEST_DIR)/check.log; echo "test-layout-digests: failed as it must, on the edited DEF"; \
+	else \
+		cat $(DIGEST_TEST_DIR)/check.log; echo "test-layout-digests: failed without naming the edited DEF"; exit 1; \
+	fi
 
 # release 1.2 and 1.2.1 alone
 .PHONY: base-signoff
