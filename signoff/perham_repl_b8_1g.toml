@@ -78,3 +78,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and again after the clock tree"
+
+# The project's own test of the SRAM clock gates with the block idle (make sim-b8-idle-gates), on
+# the RTL and both netlists at this grade's period, must fail with count bank 5's and the first
+# list level's gate enables held high in the derivative's sources, a mutant that only the power
+# figure would show otherwise.
+[[fault]]
+name = "sram_gate_enable_held"
+patch = "tests/faults/b8_idle_gate_held.patch"
+command = "make --no-print-directory sim-b8-idle-gates SIM_PERIOD=1.000"
+says = "IDLE GATES FAIL"
+needs = ["build/b8/synth/perham_repl_b8.v", "build/b8/final/perham_repl_b8.v"]
