@@ -90,7 +90,11 @@ b8_signoff_run = signoff run signoff/perham_repl_b8.toml --out $(B8_SIGNOFF_OUT)
 		$(MAKE) --no-print-directory $$check $(B8_CHECK_VARIABLES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory b8-check || status=1; \
-	$(MAKE) --no-print-directory b8-check-pins || status=1;
+	$(MAKE) --no-print-directory b8-check-pins || status=1; \
+	$(MAKE) --no-print-directory sim-b8-idle-gates || status=1; \
+	$(MAKE) --no-print-directory sim-b8-idle-gates SIM_PERIOD=1.000 || status=1; \
+	$(MAKE) --no-print-directory bench-periods || status=1; \
+	$(MAKE) --no-print-directory test-layout-digests || status=1;
 .PHONY: b8-signoff
 b8-signoff: b8-views b8-frozen-start
 	@status=0; $(b8_signoff_run) exit $$status
@@ -117,8 +121,9 @@ b8-class-paths:
 
 # picture of the final derivative for the README
 .PHONY: b8-layout-picture
-# release 1.5's picture; release 1.4's, doc/layout_b8.png, was drawn at its own commit
-B8_PICTURE ?= doc/layout_b8_15.png
+# release 1.5.1's picture; release 1.4's (doc/layout_b8.png) and release 1.5's (doc/layout_b8_15.png)
+# were drawn at their own commits
+B8_PICTURE ?= doc/layout_b8_151.png
 b8-layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(B8_DIR)/final/perham_repl_b8.def $(B8_PICTURE)
 
