@@ -206,3 +206,28 @@ sim-b8-idle-gates:
 	      echo "b8_synth $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_synth.f $(BENCH_B8_OPTIONS) -nospecify"; \
 	      echo "b8_final $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_final.f $(BENCH_B8_OPTIONS) -nospecify"; } | \
 	  tools/bench_runs.sh $(IDLE_DIR) 3; then echo "SIM B8 IDLE GATES PASS"; else echo "SIM B8 IDLE GATES FAIL"; exit 1; fi
+
+# The bench's own checks of release 1.5.1 on bad benches, each of which must fail with its message
+# at 1.000 ns on the derivative's RTL. tests/bench_bad_cases.txt names each bad bench's patch, the
+# run and the failure that it must give.
+BENCH_BAD_DIR = build/tb-b8-bad
+.PHONY: sim-b8-bench-bad
+sim-b8-bench-bad: b8-sources
+	@rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)
+	@status=0; count=0; \
+	while IFS='|' read -r name run expected; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  count=$$((count + 1)); \
+	  cp -r $(SIM_B8_SRC) $(BENCH_BAD_DIR)/$$name; \
+	  patch -s -p4 -F0 --no-backup-if-mismatch -d $(BENCH_BAD_DIR)/$$name < tests/bench_$$name.patch || { status=1; continue; }; \
+	  realpath $(BENCH_BAD_DIR)/$$name/tb/repl_model_pkg.sv $(BENCH_BAD_DIR)/$$name/tb/perham_repl_tb.sv \
+	    $(BENCH_BAD_DIR)/$$name/rtl/*.sv $(BENCH_BAD_DIR)/$$name/models/*.sv $(SIM_KIT_CELLS) > $(BENCH_BAD_DIR)/$$name.f; \
+	  poppy sim -f $(BENCH_BAD_DIR)/$$name.f --top $(SIM_TOP) --seed 1 --threads 2 $(addprefix +define+,$(SIM_B8_DEFINES)) \
+	    +test=$$run +seed=1 +period_ns=1.000 > $(BENCH_BAD_DIR)/$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BENCH_BAD_DIR)/$$name.log; then echo "$$name: the bench passed a bad bench"; status=1; \
+	  elif grep -Eq "^BENCH FAIL $$run cycle [0-9]+ \([0-9]+\): .*($$expected)" $(BENCH_BAD_DIR)/$$name.log; then \
+	    echo "$$name: $$run failed as it must: $$(grep -Em1 "$$expected" $(BENCH_BAD_DIR)/$$name.log | cut -c1-170)"; \
+	  else echo "$$name: $$run failed otherwise, see $(BENCH_BAD_DIR)/$$name.log"; status=1; fi; \
+	done < tests/bench_bad_cases.txt; \
+	if [ $$count -eq 0 ]; then echo "sim-b8-bench-bad: no case"; status=1; fi; \
+	exit $$status
