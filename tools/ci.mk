@@ -14,7 +14,7 @@ CI_MODES ?= func constraints/func.sdc shift constraints/shift.sdc
 CI_FLOW_SETTINGS ?=
 
 CI_STEPS = ci-place ci-gate equiv-placed ci-early ci-floorplan
-CI_B8_STEPS = ci-b8-signoff ci-b8-1g-signoff sim-b8-gate-miss ci-b8-place ci-b8-gate ci-b8-floorplan
+CI_B8_STEPS = ci-b8-signoff ci-b8-1g-signoff sim-b8-gate-miss sim-b8-bench-bad ci-b8-place ci-b8-gate ci-b8-floorplan
 
 # the derivative in a build folder of its own
 CI_B8_BUILD ?= build/ci-b8
@@ -70,10 +70,10 @@ ci-b8-signoff:
 	$(CI_MAKE) b8-sources
 	signoff run signoff/perham_repl_b8.toml --only lock,design,bench,coverage,mutants --out $(CI_B8_SIGNOFF)
 
-# the 1.0 GHz grade's configuration, its design file and the bench at its period
+# the 1.0 GHz grade's configuration, its design file, and the bench, coverage and mutants at its period
 ci-b8-1g-signoff:
 	$(CI_MAKE) b8-sources
-	signoff run signoff/perham_repl_b8_1g.toml --only lock,design,bench --out $(CI_B8_1G_SIGNOFF)
+	signoff run signoff/perham_repl_b8_1g.toml --only lock,design,bench,coverage,mutants --out $(CI_B8_1G_SIGNOFF)
 ci-b8-place:
 	$(CI_MAKE) b8-place B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
 
