@@ -363,3 +363,88 @@ project, the 1.0 GHz limits, the kit's Liberty files and release 1.4's sign-off 
        round them.
      - the 1.0 GHz sign-off's bench, gate-level, coverage and mutant items (SIGNOFF OPEN); the same
        runs by hand at 0.998 and 1.002 ns; every run at 1.1198 ns in the 893 MHz sign-off (r24, r25)
+
+The bench of release 1.5.1 was reviewed against the requirements, the plan's section "Release 1.5.1:
+a testbench independent of the core period", release 1.5's bench and its two patches, and the failing
+runs of r24 to r26 (R38 to R42). R43 was found by the first runs of the new bench at five periods
+(run r27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R38
+     - The 20 ps phase step at 0.998 and 1.002 ns was not the cause: the phase is reached there, but the
+       clear sweep's windows are fixed in core cycles (clearing window 13 to 22, leads 12 to 24) while
+       the request's two APB periods span 18 core edges at 1.1198 ns, 20 at 1.000 ns and 16 at 1.25 ns.
+       Placing the APB edge alone moves the 1.000 ns stop to the same check. Stepping the phase from
+       trial to trial would change the crossing by a cycle and break the lead that the read sweep hands
+       to the write sweep.
+     - high
+     - Every access of a sweep starts on an APB edge placed 0.4 of the core period after a core edge;
+       the windows follow the span at the measured period with their widths, and at 1.1198 ns are
+       release 1.5's cycles (the plan's table).
+     - the ``registers`` run on the RTL at 1.1198 and 1.000 ns, where the printed ``ERR_DESC`` lead
+       goes from 20 to 22, and at 0.998, 1.002 (22) and 1.25 ns (18); the bad bench with the windows
+       left at 1.1198 ns's cycles fails (``make sim-b8-bench-bad``, r27)
+   * - R39
+     - The idle-macro clock check cannot live in the sign-off's bench, which may not reach inside the
+       block; RTL assertions are not in the netlists, the macro models are locked, and the sign-off
+       sets aside a mutant that only changes a RAM's pins while idle. Taking "idle" from the gate
+       enable's own terms would make the check unable to fail.
+     - high
+     - Idle is defined at the pins: traffic drained, then no input and no APB access for 32 core
+       cycles, then two windows of 2,000 cycles. ``make sim-b8-idle-gates`` counts edges at every
+       macro's clock pin through a monitor bound to the macro models, on the RTL and both netlists,
+       and a ``[[fault]]`` entry in both derivative configurations holds count bank 5's and the first
+       list level's enables high.
+     - the faults check at both grades (r28, r29); the test passing on the three clean builds at
+       1.1198 and 1.000 ns, and failing on the planted RTL with three macros clocked (r27)
+   * - R40
+     - The sweep's windows and tasks live in the metal-only change's bench patch, applied without
+       fuzz, whose hunks use the sweep task's lines as context: editing only the bench leaves the
+       windows, and rewriting the task makes the patch fail, which stops the metal-only change's and
+       the derivative's sources and the derivative's synthesis.
+     - high
+     - The bench is three files, and both patches were made again against the new bench.
+     - a clean checkout builds both patched sources (``patch -F0``); ``signoff run --only
+       design,bench`` on the metal-only configuration and both derivative configurations within the
+       whole sign-off runs (r28, r29) and in CI
+   * - R41
+     - With the bench unlocked no release check shows that the layout did not change: the frozen
+       table compares ports, pins, pin order and outline, and the record check allows 2%.
+     - medium
+     - ``signoff/layout_digests.txt`` (``flow/layout_digests.py``) holds the digests of the
+       derivative's synthesized netlist and the three final DEFs; ``make signoff`` compares them first
+       and stops on a difference.
+     - the comparison passing on the clean checkouts of r28 and r29, and failing on a DEF with one
+       placement moved (``make test-layout-digests``, inside ``make signoff``)
+   * - R42
+     - Releasing resets against core edges only puts an APB reset's release on an APB edge whenever the
+       APB edge was placed at a fixed offset from the core edge. A release on a core edge, with the
+       edge number read in a process that races the clock's, adds a third outcome.
+     - medium
+     - A core reset is released a quarter period after a core edge, an APB reset 2.5 ns after an APB
+       edge, and both resets away from the edges of both clocks; the on-edge case takes its edge
+       number from the core clock's own process and accepts exactly two outcomes.
+     - the ``apb_reset``, ``both_reset`` and ``core_reset`` runs on the RTL and both netlists at five
+       periods (``make bench-periods``); the bad bench with the edge number one edge late fails (r27)
+   * - R43
+     - The freed-pointer output register loaded only when empty: a pointer that the merge offered in
+       the cycle in which the register was taken, with the FIFO empty, went into the FIFO and the
+       register stood empty for a cycle, so the pointer left 6 cycles after its last decrement
+       (limit 5 without contention). The new bench's ``latency`` run drew it at 1.002 ns on the
+       derivative (RTL and both netlists) and at 1.000 ns on the base and release 1.2.1.
+     - high
+     - The derivative's register loads the FIFO's head or the merge's pointer whenever it is taken or
+       empty, ``free_ready`` selecting between two prepared values, with no added register; assertion
+       ``no_output_bubble``; a new derivative layout. The base's and release 1.2.1's frozen layouts
+       keep the old stage, listed as ``free_pointer_output_bubble``.
+     - the ``latency`` run at five periods on the mended derivative (worst 4 cycles, 5 at 1.002 ns),
+       the freed-pointer merge class at +55.1 ps after routing at 1.000 ns (r27), and the sign-offs
+       of r28 and r29

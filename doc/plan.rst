@@ -1113,3 +1113,110 @@ so the two cannot both stand as the release asks. The items are listed in ``sign
 ``perham_repl_b8_1g``, the 1.0 GHz sign-off is SIGNOFF OPEN, and the same RTL and netlists pass every
 run, coverage and the mutant draw at 1.1198 ns in the 893 MHz sign-off. The design is not changed to
 step round the bench.
+
+Release 1.5.1: a testbench independent of the core period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's bench took the relation between its two clocks from their fixed periods. Release 1.5.1
+makes the bench set every clock phase and reset release that a case depends on, at any core period,
+so that the derivative is signed off at 1.0 GHz. The bench is three files, ``tb/perham_repl_tb.sv``,
+``eco/tb.patch`` and ``b8/tb.patch``; both patches were made again against the new bench and still
+apply without fuzz.
+
+The APB clock. It stays free-running at 10 ns from its own start and asynchronous to the core clock.
+A case may ask for its next rising edge at an offset after a core rising edge; the clock's process
+then lengthens the low phase before that edge, by less than one core period, so that no phase falls
+below 5 ns. Only the clear sweeps ask for it.
+
+The clear sweeps. Every access of a sweep starts on an APB rising edge placed 0.4 of the core period
+after a core rising edge (the phase of release 1.5's sweep, which waited for the free-running edge to
+drift there), so that its crossing takes the same core cycles in every trial. The windows were set in
+core cycles for 1.1198 ns, where the request's two APB periods span 18 core edges; they now move with
+that span, floor((20 ns + 0.4 T) / T) at the measured period T, and keep their widths:
+
+.. list-table:: Sweep windows, in core edges after the access's first APB edge
+   :header-rows: 1
+
+   * - check
+     - release 1.5 (any period)
+     - 1.1198 ns (span 18)
+     - 1.000, 0.998, 1.002 ns (span 20)
+     - 1.25 ns (span 16)
+   * - ``ERR_CREDIT`` read and write sweep leads (``registers``)
+     - 12 to 24
+     - 12 to 24
+     - 14 to 26
+     - 10 to 22
+   * - clearing window of each counter's read sweep (``registers``, ``clear_event``, ``clear_reset``)
+     - 13 to 22
+     - 13 to 22
+     - 15 to 24
+     - 11 to 20
+   * - write sweep around the clearing lead, core reset in the clearing cycle
+     - clearing lead -2 to +2; reset after lead + 2 - 3
+     - unchanged, relative to the lead found
+     - unchanged
+     - unchanged
+
+At 1.1198 ns the printed clearing leads equal release 1.5's (``ERR_DESC`` 20, ``ERR_CREDIT`` 18,
+``ERR_HEAD`` 18, the list and range counters 15, ``ERR_COUNT_ZERO`` 16); at 1.000 ns each is two
+edges later (``ERR_DESC`` 22), and at 1.25 ns two edges earlier (``ERR_DESC`` 18).
+
+Resets. Every pulse lasts at least 160 ns. A core reset is released a quarter of the core period after
+a core rising edge, an APB reset 2.5 ns after an APB rising edge (the middle of its high phase), and
+both resets together at the first quarter or three-quarter point of a core period that lies at least
+0.1 ns from every edge of the APB clock. The bench's reset windows count, as before, from the first
+core edge after the release. A release on a core edge stays legal at the pins, and the ``core_reset``
+run now drives four: the core clock's own process releases the reset in the step of the edge and
+records the edge's number N. After a release between two edges the handshakes open a fixed number of
+edges after the first edge after the release (``desc_ready`` 3, ``dec_ready`` 4), and after one on
+edge N the check accepts them opening as after a release just before N or just after it, both alike,
+and no other. The reset windows count from the earlier of the two.
+
+Strength. Every check of release 1.5's bench stays, with no tolerance, window width or limit
+widened; the bench's own checks are new (the placed edge's phase, a release away from both clocks'
+edges). ``make sim-b8-bench-bad`` shows three bad benches failing at 1.000 ns, each with its message:
+the windows left at 1.1198 ns's cycles, the on-edge release's edge number one edge late, and the
+sweep's edge placed 0.1 ns late.
+
+The idle SRAM clock gates. Release 1.4's survivor by reasoning, an SRAM clock gate whose enable is held
+high, gets an own test, ``make sim-b8-idle-gates``: the derivative's bench case ``idle_gates`` runs
+traffic, drains it, then leaves the block with no input and no APB access for 32 core cycles and
+raises a window of 2,000 cycles, twice; ``tb/sram_clock_monitor.sv``, bound to every macro model,
+counts the clock edges at each macro's clock pin, which is its gate's output, on the RTL and on both
+netlists. The test passes only if twelve macros saw edges over the run and none in either window. A
+``[[fault]]`` entry in both derivative configurations holds count bank 5's and the first list level's
+enables high (``tests/faults/b8_idle_gate_held.patch``), and the test then fails on the RTL with three
+macros clocked in the windows.
+
+Runs at five periods. The sign-off runs the bench at its design file's period only, so ``make
+bench-periods`` runs every case of each bench on the derivative's RTL and both netlists at 1.1198,
+1.000, 0.998, 1.002 and 1.25 ns (15 cases, with ``clear_event``, ``clear_reset`` and ``idle_gates``),
+and on the base's (12 cases) and release 1.2.1's (14 cases) RTL and netlists at 1.1198 ns: 303 runs.
+At 1.25 ns the APB period is exactly eight core periods and the reset exactly 128, a second whole
+ratio. ``make signoff`` runs it after the sign-off's runs.
+
+A fault found by the new bench. The first pass of the five-period runs on release 1.5's derivative
+failed the ``latency`` run at 1.002 ns on the RTL and both netlists: pointer 2625 was freed 6 cycles
+after its last decrement, against the specification's 5 without contention. Three pointers of one
+bank (2623, 2624, 2625) reached zero in successive cycles; the second left the bank's merge while the
+output register was empty and loaded at once, and the third came from the merge in the cycle in which
+the second was taken, with the FIFO empty. The output register loaded only when empty, so the third
+went into the FIFO and the register stood empty for one cycle before the FIFO gave it back. The bench
+change moved the traffic against the APB accesses and so drew this case; the base and release 1.2.1
+have the same output stage and fail the same run at 1.000 ns (pointers 2975 and 2976), while every run
+at 1.1198 ns passes. The derivative's RTL is mended (``b8/rtl.patch``): the output register loads the
+FIFO's head, or with the FIFO empty the merge's pointer, whenever it is taken or empty, and
+``free_ready`` still only selects between two prepared values; no register is added on the path, and
+the assertion ``no_output_bubble`` holds the rule. The latency run then passes at all five periods
+(worst freed-pointer latency 4 cycles, 5 at 1.002 ns). As the plan of the release asks for a design
+fault, the derivative gets a new layout, built by the unchanged flow at 1000 ps, and is signed off as
+one; the base's and release 1.2.1's layouts are frozen releases, and their output stage stays listed
+(``free_pointer_output_bubble`` in ``signoff/pending``).
+
+The layout's digests. With the bench unlocked, ``signoff/layout_digests.txt``, written by
+``flow/layout_digests.py`` (``make layout-digests``), holds the SHA-256 of the derivative's
+synthesized netlist and of the three final DEFs. ``make signoff`` compares the built files with it
+first and stops on a difference; ``make test-layout-digests`` shows the comparison failing on a copy of
+the base's final DEF with one placement moved by a grid step. The base's and release 1.2.1's DEFs are
+release 1.5's byte for byte; the derivative's netlist and DEF are release 1.5.1's.
