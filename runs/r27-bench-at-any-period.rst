@@ -471,3 +471,7 @@ line)::
 Not run here: the five periods in Verilator and on netlists with timing (the runs above are under
 the simulator, zero-delay on the netlists); the base and release 1.2.1 at periods other than 1.1198
 ns, but for the 1.000 ns probe above; the on-edge release's later outcome, which no simulator gave.
+
+The layout of this record was built again after r28, which found the output stage's unreachable
+branch and a dirty-flag mutant that the faster output stage let survive; r28 gives the changes and
+the second layout's figures.
