@@ -367,7 +367,7 @@ project, the 1.0 GHz limits, the kit's Liberty files and release 1.4's sign-off 
 The bench of release 1.5.1 was reviewed against the requirements, the plan's section "Release 1.5.1:
 a testbench independent of the core period", release 1.5's bench and its two patches, and the failing
 runs of r24 to r26 (R38 to R42). R43 was found by the first runs of the new bench at five periods
-(run r27).
+(run r27), and R44 by the first record run of the release (r28).
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +445,15 @@ runs of r24 to r26 (R38 to R42). R43 was found by the first runs of the new benc
        empty, ``free_ready`` selecting between two prepared values, with no added register; assertion
        ``no_output_bubble``; a new derivative layout. The base's and release 1.2.1's frozen layouts
        keep the old stage, listed as ``free_pointer_output_bubble``.
-     - the ``latency`` run at five periods on the mended derivative (worst 4 cycles, 5 at 1.002 ns),
-       the freed-pointer merge class at +55.1 ps after routing at 1.000 ns (r27), and the sign-offs
-       of r28 and r29
+     - the ``latency`` run at five periods on the mended derivative (r27, r28), the assertions
+       ``no_output_bubble`` and ``fifo_behind_output`` in every bench run, and the sign-off of r29
+   * - R44
+     - With the output stage mended, a pointer of a burst into an idle bank leaves in 4 cycles, so the
+       limit of 5 no longer shows a count bank whose dirty flag stays set after its idle write-back
+       (control mutant 107 of r28's draw survived), and the first fix's load from the FIFO with
+       ``free_ready`` low and the register empty was unreachable (coverage of r28 below release 1.5's).
+     - medium
+     - The burst case checks the architecture's pipeline, which puts a freed pointer at the port in
+       cycle 4 with the bank's held word clean; the unreachable branch goes.
+     - the mutant planted by hand in bank 6 fails the burst case; the mutant draw and coverage of the
+       second layout (r28's trial, r29)

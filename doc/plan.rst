@@ -1214,6 +1214,15 @@ fault, the derivative gets a new layout, built by the unchanged flow at 1000 ps,
 one; the base's and release 1.2.1's layouts are frozen releases, and their output stage stays listed
 (``free_pointer_output_bubble`` in ``signoff/pending``).
 
+The first record run of the release (r28) found two gaps of that fix. The first fix had kept the
+load from the FIFO with ``free_ready`` low and the register empty, which no state reaches once the
+register loads whenever it is taken or empty, so coverage fell below release 1.5's; the branch goes,
+and the assertion ``fifo_behind_output`` holds the invariant. And a pointer of a burst into an idle
+bank now leaves in 4 cycles, the architecture's pipeline, so the limit of 5 no longer showed a count
+bank whose dirty flag stays set after its idle write-back, a control mutant that release 1.3's burst
+case had caught; that case now checks the pipeline's 4 cycles (R44). The derivative was built again
+from that RTL, and its digests are the release's.
+
 The layout's digests. With the bench unlocked, ``signoff/layout_digests.txt``, written by
 ``flow/layout_digests.py`` (``make layout-digests``), holds the SHA-256 of the derivative's
 synthesized netlist and of the three final DEFs. ``make signoff`` compares the built files with it
