@@ -388,7 +388,10 @@ runs of r24 to r26 (R38 to R42). R43 was found by the first runs of the new benc
      - high
      - Every access of a sweep starts on an APB edge placed 0.4 of the core period after a core edge;
        the windows follow the span at the measured period with their widths, and at 1.1198 ns are
-       release 1.5's cycles (the plan's table).
+       release 1.5's cycles. In core edges at 1.1198, 1.000 and 1.25 ns (release 1.5: fixed): the
+       ``ERR_CREDIT`` sweep leads 12 to 24, 14 to 26, 10 to 22 (12 to 24); every counter's clearing
+       window 13 to 22, 15 to 24, 11 to 20 (13 to 22); the write sweep (clearing lead -2 to +2) and
+       the core reset in the clearing cycle stay relative to the lead found.
      - the ``registers`` run on the RTL at 1.1198 and 1.000 ns, where the printed ``ERR_DESC`` lead
        goes from 20 to 22, and at 0.998, 1.002 (22) and 1.25 ns (18); the bad bench with the windows
        left at 1.1198 ns's cycles fails (``make sim-b8-bench-bad``, r27)
