@@ -451,6 +451,18 @@ resets are whole numbers of 1.000 ns core periods, which its ``registers`` run c
 the netlists' reset runs race the bench's count of the reset's release; the same netlists pass those
 runs at 0.998 and 1.002 ns and at 893 MHz.
 
+Release 1.5.1 of ``perham_repl_b8`` changes the testbench and mends the freed-pointer output stage,
+which in release 1.5 could leave ``free_valid`` low for one cycle with a pointer waiting, so that a
+pointer left 6 cycles after its last decrement; it now leaves within the specification's 5 (4 in the
+``latency`` run), and ``free_ready`` keeps its timing role (it selects between prepared values). The
+layout is new, from the same flow at 1.000 ns; cell name, ports, pin shapes and order, outline, supply
+straps, reserved tracks, constraints and view names are release 1.5's. Run r29, at 893 MHz and 1.0
+GHz: power 35.4 and 37.4 mW (estimates on typical-only SRAM views; goals 40.0 and 42.0), setup at SS
++146.9 and +27.1 ps, hold +29.8 ps at SS and +10.6 ps at FF, ``core_clk`` insertion at most 310.3,
+228.2 and 183.9 ps at SS, TT and FF with the macro clock pins at 273.1 to 294.0 ps at SS, clock slew
+28.3 ps at TT, IR drop 0.57 / 0.56% and 0.61 / 0.61%, SIGNOFF PASS at both grades. The base and
+release 1.2.1 keep the old output stage (``signoff/pending``, ``free_pointer_output_bubble``).
+
 The chip's own drop budget stays within 3% per rail with either release's figures, and its insertion
 delay stays below 350 ps, so the slice balances with its neighbours as before. A spare flop is on an
 ungated leaf of ``core_clk`` and off the scan chains, as in the base. The derivative takes one-copy

@@ -1,13 +1,13 @@
 name,figure,value
-perham_repl,bench_copy_rate_aligned_pct,81.433
+perham_repl,bench_copy_rate_aligned_pct,82.167
 perham_repl,bench_copy_rate_line_pct,100
 perham_repl,bench_copy_rate_pct,100
-perham_repl,bench_copy_rate_stress_pct,80.76
-perham_repl,bench_cycles,16646
-perham_repl,bench_dec_rate_aligned_pct,81.5
+perham_repl,bench_copy_rate_stress_pct,81.36
+perham_repl,bench_cycles,17048
+perham_repl,bench_dec_rate_aligned_pct,82.333
 perham_repl,bench_dec_rate_line_pct,100
-perham_repl,bench_dec_rate_pct,99.98
-perham_repl,bench_dec_rate_stress_pct,80.72
+perham_repl,bench_dec_rate_pct,99.97
+perham_repl,bench_dec_rate_stress_pct,81.36
 perham_repl,bench_first_copy_latency_cycles,6
 perham_repl,bench_free_latency_cycles,5
 perham_repl,cell_area_um2,8739.6
@@ -18,7 +18,7 @@ perham_repl,exceptions,16
 perham_repl,hold_slack_ns,0.010858
 perham_repl,max_delays_ns,4.1198
 perham_repl,period_ns,1.1198
-perham_repl,power_mw,48.7754
+perham_repl,power_mw,48.5862
 perham_repl,setup_slack_ns,0.05569
 perham_repl,synth_cells,44986
 perham_repl,timed_endpoints,49484
@@ -27,59 +27,59 @@ perham_repl_b8,bench_copy_rate_aligned_pct,100
 perham_repl_b8,bench_copy_rate_line_pct,100
 perham_repl_b8,bench_copy_rate_pct,100
 perham_repl_b8,bench_copy_rate_stress_pct,100
-perham_repl_b8,bench_cycles,16637
+perham_repl_b8,bench_cycles,17030
 perham_repl_b8,bench_dec_rate_aligned_pct,100
 perham_repl_b8,bench_dec_rate_line_pct,100
 perham_repl_b8,bench_dec_rate_pct,100
 perham_repl_b8,bench_dec_rate_stress_pct,100
 perham_repl_b8,bench_first_copy_latency_cycles,6
-perham_repl_b8,bench_free_latency_cycles,5
-perham_repl_b8,cell_area_um2,9511.67
+perham_repl_b8,bench_free_latency_cycles,4
+perham_repl_b8,cell_area_um2,9554.32
 perham_repl_b8,core_area_um2,28688.1
 perham_repl_b8,die_area_um2,29444.7
 perham_repl_b8,excepted_endpoints,7436
 perham_repl_b8,exceptions,16
-perham_repl_b8,hold_slack_ns,0.0102
+perham_repl_b8,hold_slack_ns,0.010616
 perham_repl_b8,max_delays_ns,4.1198
 perham_repl_b8,period_ns,1.1198
-perham_repl_b8,power_mw,36.1691
-perham_repl_b8,setup_slack_ns,0.143463
-perham_repl_b8,synth_cells,48247
+perham_repl_b8,power_mw,35.4399
+perham_repl_b8,setup_slack_ns,0.146884
+perham_repl_b8,synth_cells,49489
 perham_repl_b8,timed_endpoints,56404
-perham_repl_b8,wire_length_um,468615
+perham_repl_b8,wire_length_um,459156
 perham_repl_b8_1g,bench_copy_rate_aligned_pct,100
 perham_repl_b8_1g,bench_copy_rate_line_pct,100
 perham_repl_b8_1g,bench_copy_rate_pct,100
 perham_repl_b8_1g,bench_copy_rate_stress_pct,100
-perham_repl_b8_1g,bench_cycles,17704
+perham_repl_b8_1g,bench_cycles,17524
 perham_repl_b8_1g,bench_dec_rate_aligned_pct,100
 perham_repl_b8_1g,bench_dec_rate_line_pct,100
 perham_repl_b8_1g,bench_dec_rate_pct,100
 perham_repl_b8_1g,bench_dec_rate_stress_pct,100
 perham_repl_b8_1g,bench_first_copy_latency_cycles,6
-perham_repl_b8_1g,bench_free_latency_cycles,5
-perham_repl_b8_1g,cell_area_um2,9511.67
+perham_repl_b8_1g,bench_free_latency_cycles,4
+perham_repl_b8_1g,cell_area_um2,9554.32
 perham_repl_b8_1g,core_area_um2,28688.1
 perham_repl_b8_1g,die_area_um2,29444.7
 perham_repl_b8_1g,excepted_endpoints,7436
 perham_repl_b8_1g,exceptions,16
-perham_repl_b8_1g,hold_slack_ns,0.0102
+perham_repl_b8_1g,hold_slack_ns,0.010616
 perham_repl_b8_1g,max_delays_ns,4
 perham_repl_b8_1g,period_ns,1
-perham_repl_b8_1g,power_mw,36.8505
-perham_repl_b8_1g,setup_slack_ns,0.023663
-perham_repl_b8_1g,synth_cells,48247
+perham_repl_b8_1g,power_mw,37.3936
+perham_repl_b8_1g,setup_slack_ns,0.027084
+perham_repl_b8_1g,synth_cells,49489
 perham_repl_b8_1g,timed_endpoints,56404
-perham_repl_b8_1g,wire_length_um,468615
-perham_repl_eco1,bench_copy_rate_aligned_pct,81.433
+perham_repl_b8_1g,wire_length_um,459156
+perham_repl_eco1,bench_copy_rate_aligned_pct,82.167
 perham_repl_eco1,bench_copy_rate_line_pct,100
 perham_repl_eco1,bench_copy_rate_pct,100
-perham_repl_eco1,bench_copy_rate_stress_pct,80.76
-perham_repl_eco1,bench_cycles,16646
-perham_repl_eco1,bench_dec_rate_aligned_pct,81.5
+perham_repl_eco1,bench_copy_rate_stress_pct,81.36
+perham_repl_eco1,bench_cycles,17048
+perham_repl_eco1,bench_dec_rate_aligned_pct,82.333
 perham_repl_eco1,bench_dec_rate_line_pct,100
-perham_repl_eco1,bench_dec_rate_pct,99.98
-perham_repl_eco1,bench_dec_rate_stress_pct,80.72
+perham_repl_eco1,bench_dec_rate_pct,99.97
+perham_repl_eco1,bench_dec_rate_stress_pct,81.36
 perham_repl_eco1,bench_first_copy_latency_cycles,6
 perham_repl_eco1,bench_free_latency_cycles,5
 perham_repl_eco1,cell_area_um2,8739.6
@@ -90,7 +90,7 @@ perham_repl_eco1,exceptions,16
 perham_repl_eco1,hold_slack_ns,0.010858
 perham_repl_eco1,max_delays_ns,4.1198
 perham_repl_eco1,period_ns,1.1198
-perham_repl_eco1,power_mw,48.7767
+perham_repl_eco1,power_mw,48.5872
 perham_repl_eco1,setup_slack_ns,0.05569
 perham_repl_eco1,synth_cells,45148
 perham_repl_eco1,timed_endpoints,49484
