@@ -146,6 +146,24 @@ eco_signoff_run = signoff run signoff/perham_repl_eco1.toml --out $(ECO_SIGNOFF_
 eco-signoff: eco-views eco-synth
 	@status=0; $(eco_signoff_run) exit $$status
 
+# release 1.6: the freed-pointer output stage changed in metal on the release 1.2.1 layout
+ECO2_BUILD = $(ECO2_DIR)
+.PHONY: eco2-synth
+
+eco2-synth: eco2-sources
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO2_BUILD) RTL_FILES="$$(ls $(ECO2_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+
+ECO2_INPUTS = eco/free_output.tcl eco/free_output_plan.py flow/eco_trunks.tcl tools/trunk_layers.tcl \
+	flow/cell_report.tcl flow/final_setup.tcl flow/final_timing.tcl
+ECO2_VARIABLES = BUILD_DIR=$(ECO2_BUILD) LAYOUT_WORK=$(abspath $(BUILD_DIR))/layout FLOW_VARIANT=eco2
+.PHONY: eco2-layout eco2-views eco2-picture
+
+eco2-layout: eco-layout
+	$(call stage,eco2,eco1,$(ECO2_INPUTS),$(eco2_command))
+
+eco2-views: eco2-layout
+	$(call stage,eco2_views,eco2,$(VIEWS_INPUTS),$(MAKE) --no-print-directory eco-views-run $(ECO2_VARIABLES))
+
 # the cases that show the change once: the clearing-cycle case fails on the release RTL and netlist
 # and passes on the patched RTL and the changed netlist, and the release configuration's equivalence
 # check fails on the changed layout
@@ -178,6 +196,10 @@ spare-picture:
 # the part of the release 1.2.1 layout that its change touched, against the release 1.2 layout
 eco-picture:
 	$(PYTHON_EXE) flow/eco_picture.py $(BUILD_DIR)/final/perham_repl.def $(ECO_BUILD)/final/perham_repl.def doc/eco.png
+
+# the part of the release 1.6 layout that its change touched, against the release 1.2.1 layout
+eco2-picture:
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO_BUILD)/final/perham_repl.def $(ECO2_BUILD)/final/perham_repl.def doc/eco2.png
 
 # pictures of one stage
 PICTURE_STAGE ?= 3_place
