@@ -75,6 +75,18 @@ def read_def(path):
                 if not parse_component(statement, design["components"]):
                     unparsed.append(statement)
                 statement = ""
+    # spares whose output drives a net
+    design["used"] = set()
+    net_pins = re.compile(r"\(\s*(spare_g\d+_\w+)\s+(Y|QN)\s*\)")
+    with open(path) as handle:
+        in_nets = False
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets and "spare_g" in line:
+                design["used"].update(name for name, _ in net_pins.findall(line))
     if design["dbu"] is None:
         fail("%s gives no database units" % path)
     if not section_seen:
@@ -210,6 +222,9 @@ def report(args, lines):
     unplanned = {}
     farthest_spare = (0.0, None)
     centres_by_type = {kind: [] for kind in SPARE_TYPES}
+    unused_by_type = {kind: [] for kind in SPARE_TYPES}
+    used_by_type = {kind: 0 for kind in SPARE_TYPES}
+    used_groups = set()
     for name, component in sorted(spares.items()):
         _, master, status, x, y, _ = component
         match = SPARE_NAME.match(name)
@@ -236,6 +251,11 @@ def report(args, lines):
         groups.setdefault(group, {})[kind] = box
         if kind in SPARE_TYPES:
             centres_by_type[kind].append((centre, group))
+            if name in design["used"]:
+                used_by_type[kind] += 1
+                used_groups.add(group)
+            elif kind not in ("tiehi", "tielo"):
+                unused_by_type[kind].append((centre, group))
         if group not in targets:
             continue
         target = targets[group]
@@ -318,6 +338,24 @@ def report(args, lines):
             fail("no spare group stands in the layout")
         elif worst_group > GROUP_REACH:
             fail("a logic cell lies %.2f um from the nearest group, more than %.0f um" % (worst_group, GROUP_REACH))
+        lines.append("")
+
+        # what a later change can still use
+        lines.append("spares used: %d, in %d groups (%s)" % (sum(used_by_type.values()), len(used_groups),
+                     " ".join("g%02d" % group for group in sorted(used_groups)) or "none"))
+        lines.append("largest distance from a logic cell to a group with the type unused")
+        lines.append("%-8s %5s %5s %10s  %-20s %-8s %s" % ("type", "used", "left", "um", "logic cell at", "nearest", "logic cell"))
+        for kind in SPARE_TYPES:
+            if kind in ("tiehi", "tielo"):
+                continue
+            found = unused_by_type[kind]
+            if not found:
+                lines.append("%-8s %5d %5d %10s" % (kind, used_by_type[kind], 0, "none"))
+                continue
+            distance, index, nearest = farthest(points, numpy.array([centre for centre, _ in found]))
+            x, y = logic_points[index]
+            lines.append("%-8s %5d %5d %10.2f  %-20s %-8s %s" % (kind, used_by_type[kind], len(found), distance,
+                         "(%.3f, %.3f)" % (x, y), "g%02d" % found[nearest][1], logic_names[index]))
         lines.append("")
     return {"groups": len(groups), "planned": len(targets), "spares": len(spares), "reach": worst_group}
 
