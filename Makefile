@@ -73,18 +73,18 @@ base_signoff_run = signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(S
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done;
-signoff: views eco-views eco-synth b8-views b8-frozen-start
+signoff: views eco-views eco-synth eco2-views eco2-synth b8-views b8-frozen-start
 	@$(MAKE) --no-print-directory check-layout-digests
-	@status=0; $(base_signoff_run) $(eco_signoff_run) $(b8_signoff_run) exit $$status
+	@status=0; $(base_signoff_run) $(eco_signoff_run) $(eco2_signoff_run) $(b8_signoff_run) exit $$status
 
 # The release's netlist and layouts, as digests: the derivative's synthesized netlist and the final
 # DEFs of the base, its metal-only change and the derivative. make signoff compares the built files
 # with the committed digests first and stops on a difference; make layout-digests writes them again
 # after a change that a release makes on purpose.
 LAYOUT_DIGESTS = signoff/layout_digests.txt
-LAYOUT_DIGEST_RELEASE ?= release 1.5.1
+LAYOUT_DIGEST_RELEASE ?= release 1.6
 LAYOUT_DIGEST_FILES = build/b8/synth/perham_repl_b8.v build/flow/final/perham_repl.def \
-	build/eco/final/perham_repl.def build/b8/final/perham_repl_b8.def
+	build/eco/final/perham_repl.def build/eco2/final/perham_repl.def build/b8/final/perham_repl_b8.def
 .PHONY: layout-digests check-layout-digests test-layout-digests
 layout-digests:
 	python3 flow/layout_digests.py --write $(LAYOUT_DIGESTS) --release "$(LAYOUT_DIGEST_RELEASE)" $(LAYOUT_DIGEST_FILES)
@@ -110,10 +110,10 @@ test-layout-digests:
 		cat $(DIGEST_TEST_DIR)/check.log; echo "test-layout-digests: failed without naming the edited DEF"; exit 1; \
 	fi
 
-# release 1.2 and 1.2.1 alone
+# releases 1.2, 1.2.1 and 1.6 alone
 .PHONY: base-signoff
-base-signoff: views eco-views eco-synth
-	@status=0; $(base_signoff_run) $(eco_signoff_run) exit $$status
+base-signoff: views eco-views eco-synth eco2-views eco2-synth
+	@status=0; $(base_signoff_run) $(eco_signoff_run) $(eco2_signoff_run) exit $$status
 
 # release 1.2.1: the error counters changed in metal on the release 1.2 layout
 # The patched RTL is synthesised for the equivalence checks only. The layout change is a script on
@@ -163,6 +163,17 @@ eco2-layout: eco-layout
 
 eco2-views: eco2-layout
 	$(call stage,eco2_views,eco2,$(VIEWS_INPUTS),$(MAKE) --no-print-directory eco-views-run $(ECO2_VARIABLES))
+
+ECO2_SIGNOFF_OUT ?= build/signoff/perham_repl_eco2
+ECO2_CHECK_VARIABLES = $(ECO2_VARIABLES) SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics \
+	XPROP_RTL="$$(ls $(ECO2_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+eco2_signoff_run = signoff run signoff/perham_repl_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARIABLES) || status=1; \
+	done;
+.PHONY: eco2-signoff
+eco2-signoff: eco2-views eco2-synth
+	@status=0; $(eco2_signoff_run) exit $$status
 
 # the cases that show the change once: the clearing-cycle case fails on the release RTL and netlist
 # and passes on the patched RTL and the changed netlist, and the release configuration's equivalence

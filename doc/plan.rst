@@ -1229,3 +1229,72 @@ synthesized netlist and of the three final DEFs. ``make signoff`` compares the b
 first and stops on a difference; ``make test-layout-digests`` shows the comparison failing on a copy of
 the base's final DEF with one placement moved by a grid step. The base's and release 1.2.1's DEFs are
 release 1.5's byte for byte; the derivative's netlist and DEF are release 1.5.1's.
+
+Release 1.6: the base's freed-pointer output stage mended in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5.1's bench found the fault of R43 in the base's freed-pointer output stage: the output
+register loads only when it is empty, so a pointer that the merge offers in the cycle in which the
+register is taken with the FIFO empty waits a cycle in the FIFO. The base is placed 16 times and its
+base layers are frozen, so release 1.6 mends it in metal on release 1.2.1's routed database with the
+spare cells of release 1.2. The RTL, scripts, benches and layouts of releases 1.2 and 1.2.1 and of the
+derivative do not change.
+
+Function. After the change the register loads whenever it is taken or empty, from the FIFO's head
+or, with the FIFO empty, from the merge's pointer. In the RTL (``eco/free_output.patch`` on a copy of
+release 1.2.1's) this is one term, ``take_bypass = !rst && merge_valid && FIFO empty && free_ready``.
+It is ORed into the register's bypass load and into ``free_out_valid``'s next state, and it masks the
+push that advances ``fifo_wr`` and the count in the ``free_ready`` branch. The FIFO's data write stays
+on the old push, because the slot at ``fifo_wr`` is free whenever the merge offers a pointer. The term
+holds the reset's inverse, because the reset of the three registers is logic ahead of their data pins
+(R45). The patched RTL carries the derivative's assertions ``no_output_bubble`` and
+``fifo_behind_output``.
+
+Finding the terms. ``eco/free_output_plan.py`` reads release 1.2.1's final netlist and the kit's
+Liberty functions, and simulates every net in the input cones of the changed registers on 8,192
+random register states, drawn so that an empty FIFO, an idle merge and a core reset are frequent. A
+net whose values equal a term's (the bypass load, the register's load enable and its inverse, the
+push and the write pointer's carries, the FIFO-empty and merge-valid terms, ``free_ready`` and the
+reset) is that term; no instance name is copied. A pin moves when it reads a term in a gate that feeds
+only the changed registers and is not itself a buffer or inverter of the term (R46). The plan then
+simulates the whole changed netlist on the same states and stops unless every register of the block
+takes the patched RTL's next state: the ``free_ptr`` bits load the merge's pointer under the term,
+``free_out_valid`` is set, ``fifo_wr`` holds and the count stays 0. Two first recipes for the spare
+logic, with the polarity of the write pointer's terms wrong, were stopped by this check.
+
+.. list-table:: The change in the netlist
+   :header-rows: 1
+
+   * - registers
+     - term replaced
+     - new term
+     - pins moved
+   * - ``free_ptr[11:0]``
+     - bypass load
+     - bypass or t (OAI21)
+     - 12
+   * - ``free_ptr[11:0]``, ``free_out_valid``
+     - load enable and its inverse
+     - load or t (OAI21), not (load or t) (AOI22)
+     - 9 and 15
+   * - ``fifo_wr[2:0]``
+     - push and the carries into bits 1 and 2, and their inverses
+     - the same without t (two AOI22, three OAI21)
+     - 6
+   * - ``fifo_count[0]``
+     - ``free_ready`` and no reset
+     - the same and not (FIFO empty and merge valid) (NOR2)
+     - 2
+
+The prepared term ``!rst && merge_valid && FIFO empty`` and its inverse come from a NAND2, a NOR2 and
+an inverter on early nets, and ``free_ready`` enters every late gate last, from a spare buffer and a
+spare INVx2 of its own beside the output stage, so that the input buffer keeps its two loads. 18
+spares in all (5 OAI21, 3 AOI22, 2 NAND2, 2 NOR2, 5 inverters, 1 buffer), from groups g44, g55, g66,
+g67 and g85, 44 pins moved, 43 nets rerouted, no cell added, removed or moved.
+
+Timing. The first placement of the spares took them in the plan's order, the write pointer's first,
+so the pointer's gates went to groups 31 to 50 um from their loads, and the new gates loaded the input
+buffer of ``free_ready`` (an HB1xp67) and its inverter with 12 and 22 fF: the slew there rose to
+218 and 237 ps and setup at SS fell to -135.0 ps at ``free_out_valid`` and -70.9 to -122.8 ps at the
+``free_ptr`` bits. The second placement takes the pointer's gates first and gives ``free_ready`` its
+own buffer and inverter; every changed endpoint then keeps at least +124.6 ps at SS (r31).
