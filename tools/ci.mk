@@ -23,7 +23,7 @@ CI_B8_SIGNOFF ?= build/signoff-ci-b8
 CI_B8_1G_SIGNOFF ?= build/signoff-ci-b8-1g
 CI_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: test ci-flow ci-signoff ci-place ci-gate ci-early ci-floorplan test-ci-checks ci-b8-signoff ci-b8-place \
+.PHONY: test ci-flow ci-signoff ci-eco2-signoff ci-place ci-gate ci-early ci-floorplan test-ci-checks ci-b8-signoff ci-b8-place \
 	ci-b8-gate ci-b8-floorplan ci-b8-1g-signoff
 
 # every step runs, also after a failed one, and the count closes the output
@@ -38,13 +38,19 @@ ci_run_steps = passed=0; failed=0; \
 	test $$failed -eq 0
 
 test:
-	@$(call ci_run_steps,ci-signoff $(CI_STEPS) $(CI_B8_STEPS))
+	@$(call ci_run_steps,ci-signoff ci-eco2-signoff $(CI_STEPS) $(CI_B8_STEPS))
 
 ci-flow:
 	@$(call ci_run_steps,$(CI_STEPS))
 
 ci-signoff:
 	signoff run signoff/perham_repl.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)
+
+# release 1.6's sources, design file and bench, whose latency run holds the burst case
+CI_ECO2_SIGNOFF ?= build/signoff-ci-eco2
+ci-eco2-signoff:
+	$(CI_MAKE) eco2-sources
+	signoff run signoff/perham_repl_eco2.toml --only lock,design,bench --out $(CI_ECO2_SIGNOFF)
 
 # synthesis, floorplan and placement, without the clock tree
 ci-place:
