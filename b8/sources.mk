@@ -5,7 +5,7 @@ b8_default_goal := $(.DEFAULT_GOAL)
 B8_DIR ?= build/b8
 # the sources stand in one place, which the design file names
 B8_SRC = build/b8/src
-B8_PATCHES = eco/rtl.patch eco/tb.patch b8/rtl.patch b8/tb.patch
+B8_PATCHES = eco/rtl.patch eco/tb.patch eco/free_output_tb.patch b8/rtl.patch b8/tb.patch
 B8_MODULES = $(wildcard b8/rtl/*.sv)
 B8_RTL_FILES = $(sort $(wildcard $(B8_SRC)/rtl/*.sv))
 
@@ -20,6 +20,7 @@ $(B8_SRC)/.patched: $(B8_PATCHES) $(B8_MODULES) $(wildcard rtl/*.sv tb/*.sv mode
 	cp -r rtl tb models $(B8_SRC)/
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < eco/rtl.patch
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < eco/tb.patch
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < eco/free_output_tb.patch
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < b8/rtl.patch
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < b8/tb.patch
 	mv $(B8_SRC)/rtl/perham_repl.sv $(B8_SRC)/rtl/perham_repl_b8.sv
