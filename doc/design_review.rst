@@ -460,3 +460,47 @@ runs of r24 to r26 (R38 to R42). R43 was found by the first runs of the new benc
        cycle 4 with the bank's held word clean; the unreachable branch goes.
      - the mutant planted by hand in bank 6 fails the burst case; the mutant draw and coverage of the
        second layout (r28's trial, r29)
+   * - R45
+     - The scan flops have no reset pin, so ``free_out_valid``, ``fifo_wr`` and ``fifo_count`` are
+       cleared by logic ahead of each data pin. A term ORed in after that logic would set
+       ``free_out_valid`` in the first cycle of a core reset in mid-traffic (register full,
+       ``free_ready`` high, FIFO empty, a bank offering a pointer) where the patched RTL clears it.
+       The port stays quiet, because ``free_valid`` is gated by the reset, so only the register-matched
+       equivalence checks would fail.
+     - high
+     - The new term carries the reset's inverse as a prepared term (``take_bypass`` holds ``!rst`` in
+       the RTL, the spare NOR2 of the prepared term takes the reset in the netlist).
+     - the directed core reset in the cycle of the pattern in the ``latency`` run; the equiv and rtl
+       checks of ``perham_repl_eco2`` (r31)
+   * - R46
+     - Changes only at spare pins and the changed flops' data inputs would need twelve 2:1 selects
+       in front of the ``free_ptr`` flops, about one spare group each, since the bypass term sits
+       inside each bit's data cone in synthesized cells.
+     - medium
+     - The change moves input pins of existing cells onto spare outputs. Every moved pin is found by
+       what its net computes, listed with its old and new net, and no cell is added, removed or
+       moved.
+     - the stage's list of 44 moved pins and 18 spares with their distances; ``cells_added``,
+       ``cells_removed`` and ``cells_moved`` at 0 (r31)
+   * - R47
+     - A case that checks only the limit of 5 cannot fail releases 1.2 and 1.2.1. In a burst of frees
+       from an idle bank with ``free_ready`` high the old stage puts the first pointer out in cycle 4
+       and the next in cycle 5 after a bubble, inside the limit, and a mutant that holds the new term
+       at 0 would survive.
+     - high
+     - The directed case in the ``latency`` run checks the exact pipeline (every pointer of the burst
+       4 cycles after its last decrement, ``free_valid`` high in successive cycles) and drives r27's
+       pattern as well. The patched RTL carries ``no_output_bubble`` and ``fifo_behind_output``.
+     - ``make sim-free-burst`` (fails on the RTL and both netlists of releases 1.2 and 1.2.1 at
+       1.1198 ns, passes on release 1.6); ``make bench-periods``; the fault ``take_bypass_held`` of
+       ``perham_repl_eco2``; its mutant draw (r32)
+   * - R48
+     - ``eco/tb.patch`` is release 1.2.1's bench and a layer of the derivative's bench, and every
+       design file already has the sign-off's twelve runs, so the case can neither go into that patch
+       nor become a run of its own.
+     - medium
+     - Release 1.6 has its own bench patch, ``eco/free_output_tb.patch``, applied after
+       ``eco/tb.patch``, with the case inside the ``latency`` run. The derivative applies it ahead of
+       ``b8/tb.patch``, which is made again to apply without fuzz.
+     - clean-checkout builds of every configuration's sources; the sign-off's design and bench checks
+       on all five configurations (r32, r33)
