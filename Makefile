@@ -170,7 +170,8 @@ ECO2_CHECK_VARIABLES = $(ECO2_VARIABLES) SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics
 eco2_signoff_run = signoff run signoff/perham_repl_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARIABLES) || status=1; \
-	done;
+	done; \
+	$(MAKE) --no-print-directory sim-free-burst || status=1;
 .PHONY: eco2-signoff
 eco2-signoff: eco2-views eco2-synth
 	@status=0; $(eco2_signoff_run) exit $$status

@@ -53,7 +53,7 @@ committed sources in one command.
      - the three manufacturability counts on the routed block
 
 Release 1.2.1 has its views in ``build/eco/views``, built by ``make eco-views`` from its own layout
-variant.
+variant, and release 1.6 in ``build/eco2/views``, built by ``make eco2-views``.
 
 The views check in ``make signoff`` holds the LEF to the reserved tracks and the planned pin edges and
 layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
@@ -90,6 +90,22 @@ clear instead of 0 (interface specification, "Error counters"). Software that re
 writes it to clear it no longer loses an event between the two accesses. The pins, the pin shapes,
 the outline, the clock tree, the M8 and M9 supply and every cell and its place are those of release
 1.2, so the views differ in the routing of 68 nets and in the netlist.
+
+Release 1.6 is the release 1.2.1 block changed in metal again, and it replaces release 1.2.1 in every
+slice. The freed-pointer output register now loads whenever it is taken or empty (review row R43), so
+in a burst of frees from an idle bank with ``free_ready`` high each pointer leaves exactly 4 cycles
+after its last decrement, in successive cycles, where release 1.2.1 put the second and later
+pointers out a cycle later, and in the pattern of run r27 one pointer 6 cycles after its decrement,
+against the specification's 5. Nothing else changes at the ports: the order of the freed pointers,
+the ``free_valid``/``free_ready`` handshake, the formats and the port timing budgets are release
+1.2.1's, and ``free_ready`` still only selects between prepared values (at least +124.6 ps of setup
+at SS on its paths, run r31). The change uses 18 spare cells from 5 groups (g44, g55, g66, g67, g85)
+and moves 44 input pins of existing cells; the cells, their places, the pins and pin shapes, the
+outline, the clock tree and the M8 and M9 supply are release 1.2.1's. Only the masks of M1 to M7 and
+of the vias between them change, for the routing of 54 nets, and the views differ in that routing and
+in the netlist. After both changes 42 spare cells in 12 groups are used; the spare report
+(``make check-spares``) gives the spares left of each type and the farthest logic cell from a group
+that still holds a free one of that type (OAI21 49.65 um, NAND2 and NOR2 41.50 um, AOI22 41.45 um).
 
 Clock
 -----
