@@ -85,3 +85,24 @@ Worst setup +55.7 ps at SS (func) and +113.0 ps (shift), hold +10.9 ps at FF and
 release 1.2.1; cell area 8,739.6 um2; no cell added, removed, moved or resized. The goals check could
 not pass in this partial run, which measured no bench figure. The bench, coverage, mutants, gate runs
 and faults ran in r32.
+
+The rest of the sign-off on the same layout, before the record run (``--only
+lock,design,bench,coverage,mutants,gatesim,faults``)::
+
+    PASS  bench        16 of 16 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  mutants      2 of 2 items passed, 318 s
+    PASS  gatesim      24 of 24 items passed, 371 s
+    PASS  faults       1 of 1 items passed, 167 s
+
+Freed pointer 4 cycles and first copy 6 in the ``latency`` run (``free_burst_latency_cycles`` 4),
+lines 100% and branches 99.767% as in release 1.2.1, 27 of 30 mutants with release 1.2.1's three
+survivors, and the fault ``take_bypass_held`` failed the bench. ``make sim-free-burst`` gave::
+
+    base_rtl   1.1198  burst 5 cycles, fails with the burst's message  PASS
+    eco_final  1.1198  burst 5 cycles, fails with the burst's message  PASS
+    eco2_final 1.1198  burst 4 cycles, passes  PASS
+    SIM FREE BURST PASS: 9 of 9 runs as required
+
+and ``make bench-periods`` passed 513 of 513 runs, release 1.6's RTL and netlists at the five periods
+among them.
