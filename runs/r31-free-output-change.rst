@@ -106,3 +106,13 @@ survivors, and the fault ``take_bypass_held`` failed the bench. ``make sim-free-
 
 and ``make bench-periods`` passed 513 of 513 runs, release 1.6's RTL and netlists at the five periods
 among them.
+
+``make sim-free-burst`` was also given wrong inputs, and failed each time: release 1.6's final
+netlist in place of release 1.2's gave ``passes, must fail``, release 1.2's synthesized netlist in
+place of release 1.6's gave ``fails, must pass``, and a missing netlist gave ``no netlist, ... does not
+exist FAIL`` and ``SIM FREE BURST FAIL: 6 of 9 runs as required``. At 1.000 ns releases 1.2 and 1.2.1
+fail first on the ``latency`` run's earlier samples (pointer 2975 freed after 6 cycles), which the
+target reports as ``fails first otherwise``, so it runs at 1.1198 ns. The fault patch, applied by hand
+to a copy of release 1.6's sources, made ``make sim-eco2-latency`` end with ``SIM ECO2 LATENCY FAIL:
+free burst in bank 3: pointer 13 at the port 5 cycles after its last decrement``, and the assertions
+``no_output_bubble`` and ``fifo_behind_output`` fired in the same run.
