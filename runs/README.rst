@@ -258,8 +258,63 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 125 at global route
      - 0
      - 9,512
+   * - r27
+     - release 1.5.1's bench on release 1.5's RTL, then the derivative's mended output stage
+     - bench at five periods, bad benches, idle-gate test, first layout of the mended derivative
+     - +27.1 at 1.0 GHz
+     - 0
+     - +10.6
+     - 105 at global route
+     - 0
+     - 9,554
+   * - r28
+     - release 1.5.1, clean checkout of ``72ab01b``
+     - whole sign-off with ``--record``, stopped: a coverage gap and a surviving control mutant
+     - +27.1 at 1.0 GHz
+     - 0
+     - +10.6
+     - 105 at global route
+     - 0
+     - 9,554
+   * - r29
+     - release 1.5.1, clean checkout of ``a2450f4``
+     - whole sign-off of four configurations with ``--record``: SIGNOFF PASS for all four
+     - +27.1 at 1.0 GHz, +146.9 at 893 MHz
+     - 0
+     - +10.6
+     - 105 at global route
+     - 0
+     - 9,554
+   * - r30
+     - release 1.5.1, clean checkout of ``df48129``
+     - whole sign-off of four configurations with ``--release``: SIGNOFF PASS for all four
+     - +27.1 at 1.0 GHz, +146.9 at 893 MHz
+     - 0
+     - +10.6
+     - 105 at global route
+     - 0
+     - 9,554
+   * - r31
+     - release 1.6, the freed-pointer change in metal on release 1.2.1's layout
+     - two layouts of the change (the first -135.0 ps at its endpoints, the second +124.6 ps), partial
+       sign-offs, the burst case, the bench at five periods
+     - +55.7
+     - 0
+     - +10.9
+     - not run (incremental)
+     - 0
+     - 8,740
+   * - r32
+     - release 1.6 with 1.2, 1.2.1 and the derivative, clean checkout of ``c550bd3``
+     - whole sign-off of five configurations with ``--record``: SIGNOFF PASS for all five
+     - +55.7 (release 1.6)
+     - 0
+     - +10.9
+     - not run (incremental)
+     - 0
+     - 8,740
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22
-and r25 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
+r25, r29 and r32 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
 by hand. The figures of the rows r19 to r25 are the derivative's; r24 and r25 give the 1.0 GHz slack
 first.

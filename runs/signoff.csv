@@ -33,6 +33,7 @@ perham_repl_b8,bench_dec_rate_line_pct,100
 perham_repl_b8,bench_dec_rate_pct,100
 perham_repl_b8,bench_dec_rate_stress_pct,100
 perham_repl_b8,bench_first_copy_latency_cycles,6
+perham_repl_b8,bench_free_burst_latency_cycles,4
 perham_repl_b8,bench_free_latency_cycles,4
 perham_repl_b8,cell_area_um2,9554.32
 perham_repl_b8,core_area_um2,28688.1
@@ -57,6 +58,7 @@ perham_repl_b8_1g,bench_dec_rate_line_pct,100
 perham_repl_b8_1g,bench_dec_rate_pct,100
 perham_repl_b8_1g,bench_dec_rate_stress_pct,100
 perham_repl_b8_1g,bench_first_copy_latency_cycles,6
+perham_repl_b8_1g,bench_free_burst_latency_cycles,4
 perham_repl_b8_1g,bench_free_latency_cycles,4
 perham_repl_b8_1g,cell_area_um2,9554.32
 perham_repl_b8_1g,core_area_um2,28688.1
@@ -95,3 +97,28 @@ perham_repl_eco1,setup_slack_ns,0.05569
 perham_repl_eco1,synth_cells,45148
 perham_repl_eco1,timed_endpoints,49484
 perham_repl_eco1,wire_length_um,409523
+perham_repl_eco2,bench_copy_rate_aligned_pct,83.567
+perham_repl_eco2,bench_copy_rate_line_pct,100
+perham_repl_eco2,bench_copy_rate_pct,100
+perham_repl_eco2,bench_copy_rate_stress_pct,81.04
+perham_repl_eco2,bench_cycles,17048
+perham_repl_eco2,bench_dec_rate_aligned_pct,83.567
+perham_repl_eco2,bench_dec_rate_line_pct,100
+perham_repl_eco2,bench_dec_rate_pct,99.97
+perham_repl_eco2,bench_dec_rate_stress_pct,81
+perham_repl_eco2,bench_first_copy_latency_cycles,6
+perham_repl_eco2,bench_free_burst_latency_cycles,4
+perham_repl_eco2,bench_free_latency_cycles,4
+perham_repl_eco2,cell_area_um2,8739.6
+perham_repl_eco2,core_area_um2,28688.1
+perham_repl_eco2,die_area_um2,29444.7
+perham_repl_eco2,excepted_endpoints,7436
+perham_repl_eco2,exceptions,16
+perham_repl_eco2,hold_slack_ns,0.010858
+perham_repl_eco2,max_delays_ns,4.1198
+perham_repl_eco2,period_ns,1.1198
+perham_repl_eco2,power_mw,48.599
+perham_repl_eco2,setup_slack_ns,0.05569
+perham_repl_eco2,synth_cells,44772
+perham_repl_eco2,timed_endpoints,49484
+perham_repl_eco2,wire_length_um,410245
