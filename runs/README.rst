@@ -313,6 +313,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - not run (incremental)
      - 0
      - 8,740
+   * - r33
+     - release 1.6, clean checkout of ``bc8e4e5``
+     - whole sign-off of five configurations with ``--release``: SIGNOFF PASS for all five
+     - +55.7 (release 1.6)
+     - 0
+     - +10.9
+     - not run (incremental)
+     - 0
+     - 8,740
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
 r25, r29 and r32 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
