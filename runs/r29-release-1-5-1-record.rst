@@ -25,9 +25,9 @@ Verdicts::
     SIGNOFF PASS perham_repl_b8: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
     SIGNOFF PASS perham_repl_b8_1g: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
-The derivative at 1.0 GHz, every check::
+The derivative at 1.0 GHz, every check but the lock check, which has no locked copy to compare in a
+clone::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 37 s
