@@ -15,6 +15,7 @@ CI_FLOW_SETTINGS ?=
 
 CI_STEPS = ci-place ci-gate equiv-placed ci-early ci-floorplan
 CI_B8_STEPS = ci-b8-signoff ci-b8-1g-signoff sim-b8-gate-miss sim-b8-bench-bad ci-b8-place ci-b8-gate ci-b8-floorplan
+CI_B8S_STEPS = ci-b8s-signoff ci-b8s-netlist ci-b8s-floorplan ci-floorplan-outline
 
 # the derivative in a build folder of its own
 CI_B8_BUILD ?= build/ci-b8
@@ -38,7 +39,7 @@ ci_run_steps = passed=0; failed=0; \
 	test $$failed -eq 0
 
 test:
-	@$(call ci_run_steps,ci-signoff ci-eco2-signoff $(CI_STEPS) $(CI_B8_STEPS))
+	@$(call ci_run_steps,ci-signoff ci-eco2-signoff $(CI_STEPS) $(CI_B8_STEPS) $(CI_B8S_STEPS))
 
 ci-flow:
 	@$(call ci_run_steps,$(CI_STEPS))
@@ -93,6 +94,41 @@ ci-b8-gate:
 
 ci-b8-floorplan:
 	$(CI_MAKE) b8-check B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
+
+# the derivative's second footprint: its configuration and design file, its synthesized netlist
+# against the derivative's (which ci-b8-place synthesizes) and that comparison on a changed gate, and
+# its flow through placement with the floorplan check on its own figures
+CI_B8S_BUILD ?= build/ci-b8s
+CI_B8S_SIGNOFF ?= build/signoff-ci-b8s
+.PHONY: ci-b8s-signoff ci-b8s-netlist ci-b8s-floorplan ci-floorplan-outline
+ci-b8s-signoff:
+	$(CI_MAKE) b8s-sources
+	signoff run signoff/perham_repl_b8s.toml --only lock,design --out $(CI_B8S_SIGNOFF)
+
+ci-b8s-netlist:
+	$(CI_MAKE) b8s-check-netlist B8_DIR=$(CI_B8_BUILD) B8S_DIR=$(CI_B8S_BUILD) NUM_CORES=$(NUM_CORES)
+	$(CI_MAKE) b8s-test-netlist B8_DIR=$(CI_B8_BUILD) B8S_DIR=$(CI_B8S_BUILD) NUM_CORES=$(NUM_CORES)
+
+ci-b8s-floorplan:
+	$(CI_MAKE) b8s-check B8S_DIR=$(CI_B8S_BUILD) NUM_CORES=$(NUM_CORES)
+
+# the floorplan check on the base's placed design with its outline report set to the second
+# footprint's outline, which it must fail: each block keeps its own figures
+CI_OUTLINE_DIR = build/ci-tests/outline
+ci-floorplan-outline: ci-place
+	@rm -rf $(CI_OUTLINE_DIR) && mkdir -p $(CI_OUTLINE_DIR)
+	@sed -e 's/^core_area .*/core_area 1.080 1.080 202.068 126.900/' -e 's/^die_area .*/die_area 0 0 203.148 127.980/' \
+		$(CI_BUILD)/layout/reports/asap7/perham_repl/base/outline.txt > $(CI_OUTLINE_DIR)/outline.txt
+	@test "$$(diff $(CI_BUILD)/layout/reports/asap7/perham_repl/base/outline.txt $(CI_OUTLINE_DIR)/outline.txt | grep -c '^>')" = 2
+	@test -s $(CI_RESULTS)/2_floorplan.def || STAGE_RESULTS=$(abspath $(CI_RESULTS)) DEF_STAGE=2_floorplan $(def_command) > /dev/null
+	@test -s $(CI_RESULTS)/3_place.def || STAGE_RESULTS=$(abspath $(CI_RESULTS)) DEF_STAGE=3_place $(def_command) > /dev/null
+	@if python3 checks/floorplan_check.py --config flow/config.mk --floorplan $(CI_RESULTS)/2_floorplan.def \
+		--placed $(CI_RESULTS)/3_place.def --outline $(CI_OUTLINE_DIR)/outline.txt \
+		--chains $(CI_BUILD)/layout/reports/asap7/perham_repl/base/scan_chains.txt > $(CI_OUTLINE_DIR)/check.log; then \
+		cat $(CI_OUTLINE_DIR)/check.log; echo "ci-floorplan-outline: passed the base in another outline"; exit 1; \
+	elif grep -q '^FAIL: die_area is 0.000 0.000 203.148 127.980, release 1.2 has' $(CI_OUTLINE_DIR)/check.log; then \
+		grep '^FAIL' $(CI_OUTLINE_DIR)/check.log; echo "ci-floorplan-outline: failed as it must"; \
+	else cat $(CI_OUTLINE_DIR)/check.log; echo "ci-floorplan-outline: failed without naming the outline"; exit 1; fi
 
 # the gate and the equivalence check on bad inputs, where each must fail with its own verdict
 # The constraint and netlist cases use the placed design of build/ci, so ci-place runs first.

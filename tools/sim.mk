@@ -145,9 +145,9 @@ sim-b8-gate-miss: b8-sources
 	esac
 
 # Every bench case at several core periods, under the simulator, side by side (make bench-periods):
-# the derivative's and release 1.6's RTL, synthesized and final netlists at each of BENCH_PERIODS,
-# and the base's and release 1.2.1's RTL and netlists at BENCH_BASE_PERIODS. The sign-off runs the
-# bench at its design file's period only. The netlists are the built ones; the kit's models name
+# the derivative's (both footprints) and release 1.6's RTL, synthesized and final netlists at each
+# of BENCH_PERIODS, and the base's and release 1.2.1's RTL and netlists at BENCH_BASE_PERIODS. The
+# sign-off runs the bench at its design file's period only. The netlists are the built ones; the kit's models name
 # only RVT cells, so each netlist is simulated as RVT. make sim-b8-idle-gates runs the idle_gates case alone.
 BENCH_PERIODS ?= 1.1198 1.000 0.998 1.002 1.25
 BENCH_BASE_PERIODS ?= 1.1198
@@ -174,11 +174,14 @@ bench_plan = for period in $(2); do for run in $(3); do echo "$(1) $$period $$ru
 
 BENCH_LISTS = $(BENCH_RUNS_DIR)/lists
 .PHONY: bench-periods sim-b8-idle-gates
-bench-periods: b8-sources eco-sources eco2-sources
+bench-periods: b8-sources b8s-sources eco-sources eco2-sources
 	@rm -rf $(BENCH_RUNS_DIR) && mkdir -p $(BENCH_LISTS)
 	@$(call bench_rtl_list,$(BENCH_LISTS),b8_rtl,$(BENCH_B8_BENCH),$(SIM_B8_SRC)/rtl/*.sv $(SIM_B8_SRC)/models/*.sv)
 	@$(call bench_netlist_list,$(BENCH_LISTS),b8_synth,$(BENCH_B8_BENCH),build/b8/synth/perham_repl_b8.v)
 	@$(call bench_netlist_list,$(BENCH_LISTS),b8_final,$(BENCH_B8_BENCH),build/b8/final/perham_repl_b8.v)
+	@$(call bench_rtl_list,$(BENCH_LISTS),b8s_rtl,$(BENCH_B8S_BENCH),$(SIM_B8S_SRC)/rtl/*.sv $(SIM_B8S_SRC)/models/*.sv)
+	@$(call bench_netlist_list,$(BENCH_LISTS),b8s_synth,$(BENCH_B8S_BENCH),build/b8s/synth/perham_repl_b8s.v)
+	@$(call bench_netlist_list,$(BENCH_LISTS),b8s_final,$(BENCH_B8S_BENCH),build/b8s/final/perham_repl_b8s.v)
 	@$(call bench_rtl_list,$(BENCH_LISTS),base_rtl,$(BENCH_BASE_BENCH),rtl/*.sv models/*.sv)
 	@$(call bench_netlist_list,$(BENCH_LISTS),base_synth,$(BENCH_BASE_BENCH),build/flow/synth/perham_repl.v)
 	@$(call bench_netlist_list,$(BENCH_LISTS),base_final,$(BENCH_BASE_BENCH),build/flow/final/perham_repl.v)
@@ -191,6 +194,9 @@ bench-periods: b8-sources eco-sources eco2-sources
 	@{ $(call bench_plan,b8_rtl,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS)); \
 	   $(call bench_plan,b8_synth,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS) -nospecify); \
 	   $(call bench_plan,b8_final,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS) -nospecify); \
+	   $(call bench_plan,b8s_rtl,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8S_OPTIONS)); \
+	   $(call bench_plan,b8s_synth,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8S_OPTIONS) -nospecify); \
+	   $(call bench_plan,b8s_final,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8S_OPTIONS) -nospecify); \
 	   $(call bench_plan,base_rtl,$(BENCH_BASE_PERIODS),$(BENCH_CASES),); \
 	   $(call bench_plan,base_synth,$(BENCH_BASE_PERIODS),$(BENCH_CASES),-nospecify); \
 	   $(call bench_plan,base_final,$(BENCH_BASE_PERIODS),$(BENCH_CASES),-nospecify); \
@@ -205,18 +211,31 @@ bench-periods: b8-sources eco-sources eco2-sources
 # The derivative's SRAM clock gates with the block idle, on its RTL and both netlists: twelve
 # macros clocked during traffic and none in two windows of 2000 core cycles that start 32 cycles
 # after the traffic drained, with no input and no APB access. It runs on the sources as they stand
-# in build/b8/src, which make b8-sources writes, and never writes them itself.
+# in build/b8/src, which make b8-sources writes, and never writes them itself. make
+# sim-b8s-idle-gates runs it on the second footprint's sources in build/b8s/src and on that
+# footprint's own netlists, whose clock gates join its own tree.
 IDLE_DIR = build/tb-b8-idle
+IDLE_B8S_DIR = build/tb-b8s-idle
+SIM_B8S_SRC ?= build/b8s/src
+SIM_B8S_DEFINES = $(subst REPL_TOP=perham_repl_b8,REPL_TOP=perham_repl_b8s,$(SIM_B8_DEFINES))
+BENCH_B8S_OPTIONS = $(addprefix +define+,$(SIM_B8S_DEFINES))
+BENCH_B8S_BENCH = $(SIM_B8S_SRC)/tb/repl_model_pkg.sv $(SIM_B8S_SRC)/tb/perham_repl_tb.sv tb/sram_clock_monitor.sv
+# the idle-gate runs: NAME, sources, bench, synthesized and final netlists, bench options, folder
+idle_gates_run = \
+	if [ ! -f $(2)/.patched ]; then echo "SIM $(1) IDLE GATES FAIL: no sources in $(2)"; exit 1; fi; \
+	rm -rf $(7) && mkdir -p $(7)/lists; \
+	$(call bench_rtl_list,$(7)/lists,rtl,$(3),$(2)/rtl/*.sv $(2)/models/*.sv) && \
+	$(call bench_netlist_list,$(7)/lists,synth,$(3),$(4)) && \
+	$(call bench_netlist_list,$(7)/lists,final,$(3),$(5)) || { echo "SIM $(1) IDLE GATES FAIL: no file lists"; exit 1; }; \
+	if { echo "rtl $(SIM_PERIOD) idle_gates $(7)/lists/rtl.f $(6)"; \
+	      echo "synth $(SIM_PERIOD) idle_gates $(7)/lists/synth.f $(6) -nospecify"; \
+	      echo "final $(SIM_PERIOD) idle_gates $(7)/lists/final.f $(6) -nospecify"; } | \
+	  tools/bench_runs.sh $(7) 3; then echo "SIM $(1) IDLE GATES PASS"; else echo "SIM $(1) IDLE GATES FAIL"; exit 1; fi
+.PHONY: sim-b8s-idle-gates
 sim-b8-idle-gates:
-	@if [ ! -f $(SIM_B8_SRC)/.patched ]; then echo "SIM B8 IDLE GATES FAIL: no sources, run make b8-sources"; exit 1; fi
-	@rm -rf $(IDLE_DIR) && mkdir -p $(IDLE_DIR)/lists
-	@$(call bench_rtl_list,$(IDLE_DIR)/lists,b8_rtl,$(BENCH_B8_BENCH),$(SIM_B8_SRC)/rtl/*.sv $(SIM_B8_SRC)/models/*.sv)
-	@$(call bench_netlist_list,$(IDLE_DIR)/lists,b8_synth,$(BENCH_B8_BENCH),build/b8/synth/perham_repl_b8.v)
-	@$(call bench_netlist_list,$(IDLE_DIR)/lists,b8_final,$(BENCH_B8_BENCH),build/b8/final/perham_repl_b8.v)
-	@if { echo "b8_rtl $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_rtl.f $(BENCH_B8_OPTIONS)"; \
-	      echo "b8_synth $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_synth.f $(BENCH_B8_OPTIONS) -nospecify"; \
-	      echo "b8_final $(SIM_PERIOD) idle_gates $(IDLE_DIR)/lists/b8_final.f $(BENCH_B8_OPTIONS) -nospecify"; } | \
-	  tools/bench_runs.sh $(IDLE_DIR) 3; then echo "SIM B8 IDLE GATES PASS"; else echo "SIM B8 IDLE GATES FAIL"; exit 1; fi
+	@$(call idle_gates_run,B8,$(SIM_B8_SRC),$(BENCH_B8_BENCH),build/b8/synth/perham_repl_b8.v,build/b8/final/perham_repl_b8.v,$(BENCH_B8_OPTIONS),$(IDLE_DIR))
+sim-b8s-idle-gates:
+	@$(call idle_gates_run,B8S,$(SIM_B8S_SRC),$(BENCH_B8S_BENCH),build/b8s/synth/perham_repl_b8s.v,build/b8s/final/perham_repl_b8s.v,$(BENCH_B8S_OPTIONS),$(IDLE_B8S_DIR))
 
 # The bench's own checks of release 1.5.1 on bad benches, each of which must fail with its message
 # at 1.000 ns on the derivative's RTL. tests/bench_bad_cases.txt names each bad bench's patch, the
