@@ -8,6 +8,8 @@ include checks/spares.mk
 include eco/eco.mk
 include b8/sources.mk
 include b8/b8.mk
+include b8s/sources.mk
+include b8s/b8s.mk
 
 # stage keys
 # A stage runs again only when the content of its inputs or the key of the stage before it
@@ -22,18 +24,20 @@ define stage
 	fi
 endef
 
-# The derivative's configuration includes the base's, so both count.
-FLOW_COMMON = $(sort flow/config.mk $(FLOW_CONFIG)) flow/scan_lib.tcl flow/padding.tcl
+# The derivative's configuration includes the base's, so both count, and a configuration that
+# includes another names it in FLOW_INCLUDED.
+FLOW_INCLUDED ?=
+FLOW_COMMON = $(sort flow/config.mk $(FLOW_CONFIG) $(FLOW_INCLUDED)) flow/scan_lib.tcl flow/padding.tcl
 PIN_INPUTS ?= flow/pins.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/outline.tcl flow/floorplan_rules.tcl $(PIN_INPUTS) flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_COMMON) flow/place_start.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/cell_report.tcl
 CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl $(CTS_OWN_HOOKS) flow/scan_restitch.tcl flow/cell_report.tcl
 GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl flow/route_report.tcl flow/cell_report.tcl tools/trunk_layers.tcl
 ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl flow/eco_trunks.tcl flow/cell_report.tcl tools/trunk_layers.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
-FINAL_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
+FINAL_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG) $(FLOW_INCLUDED)) flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin_table.py flow/spare_table.py constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place cts grt route eco final views signoff pictures layout-picture spare-picture check clean
+.PHONY: synth floorplan place cts grt route eco final views views-grade signoff pictures layout-picture spare-picture check clean
 
 # A configuration whose period is not the constraints' default names the file that sets it.
 SYNTH_PERIOD_INPUT ?=
@@ -64,6 +68,11 @@ final: eco
 views: final
 	$(call stage,views,final,$(VIEWS_INPUTS),$(views_command))
 
+# views of a second grade of one layout, in a folder and under a stage key of their own
+VIEWS_GRADE ?=
+views-grade: final
+	$(call stage,views_$(VIEWS_GRADE),final,$(VIEWS_INPUTS),$(views_command))
+
 # sign-off and the own checks on the default build folder, which the sign-off configuration reads
 SIGNOFF_OUT ?= build/signoff/perham_repl
 OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views check-spares
@@ -73,9 +82,9 @@ base_signoff_run = signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(S
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done;
-signoff: views eco-views eco-synth eco2-views eco2-synth b8-views b8-frozen-start
+signoff: views eco-views eco-synth eco2-views eco2-synth b8-views b8-frozen-start b8s-views b8s-views-893 b8s-frozen-start
 	@$(MAKE) --no-print-directory check-layout-digests
-	@status=0; $(base_signoff_run) $(eco_signoff_run) $(eco2_signoff_run) $(b8_signoff_run) exit $$status
+	@status=0; $(base_signoff_run) $(eco_signoff_run) $(eco2_signoff_run) $(b8_signoff_run) $(b8s_signoff_run) exit $$status
 
 # The release's netlist and layouts, as digests: the derivative's synthesized netlist and the final
 # DEFs of the base, its metal-only change and the derivative. make signoff compares the built files
@@ -84,7 +93,8 @@ signoff: views eco-views eco-synth eco2-views eco2-synth b8-views b8-frozen-star
 LAYOUT_DIGESTS = signoff/layout_digests.txt
 LAYOUT_DIGEST_RELEASE ?= release 1.6
 LAYOUT_DIGEST_FILES = build/b8/synth/perham_repl_b8.v build/flow/final/perham_repl.def \
-	build/eco/final/perham_repl.def build/eco2/final/perham_repl.def build/b8/final/perham_repl_b8.def
+	build/eco/final/perham_repl.def build/eco2/final/perham_repl.def build/b8/final/perham_repl_b8.def \
+	build/b8s/final/perham_repl_b8s.def
 .PHONY: layout-digests check-layout-digests test-layout-digests
 layout-digests:
 	python3 flow/layout_digests.py --write $(LAYOUT_DIGESTS) --release "$(LAYOUT_DIGEST_RELEASE)" $(LAYOUT_DIGEST_FILES)

@@ -9,12 +9,28 @@ from lef_sizes import def_masters, macro_lefs, read_lef_sizes
 
 ROW_HEIGHT = 0.27
 HALO = 2.0
-CHANNEL = (16.0, 20.0)
-EAST_STRIP = 26.0
 SPARE_PREFIX = "spare_"
 BASE_DESIGN = "perham_repl"
-BASE_UTILIZATION = (52.5, 53.5)
-DERIVATIVE_UTILIZATION = 56.0
+
+# each block's own figures
+# outline: "base" holds the core and die to release 1.2's (the flow configuration of the base),
+# "own" to the block's own flow configuration, with the die at most die_max_um2. utilization: the
+# starting utilization on the plan's basis, a band or a ceiling. aspect: the core's west-to-east
+# over south-to-north ratio and its tolerance. west_band, channel_1, channel_2, level2_gap and
+# east_strip: least and greatest widths in um (None: not held). Release 1.2's blocks keep the figures
+# that they were laid out with. The second footprint of the derivative takes its least widths from
+# the band budget of run r34 (the width at which each band holds the cells that it held in release
+# 1.5.1's placement at the footprint's placement density of 0.70), rounded up to 0.1 um, and keeps
+# the channels' greatest width of 20 um.
+BLOCKS = {
+    "perham_repl": {"outline": "base", "utilization": (52.5, 53.5), "aspect": (1.6, 0.02), "west_band": (None, None),
+                    "channel_1": (16.0, 20.0), "channel_2": (16.0, 20.0), "level2_gap": (None, None), "east_strip": (26.0, None)},
+    "perham_repl_b8": {"outline": "base", "utilization": (None, 56.0), "aspect": (1.6, 0.02), "west_band": (None, None),
+                       "channel_1": (16.0, 20.0), "channel_2": (16.0, 20.0), "level2_gap": (None, None), "east_strip": (26.0, None)},
+    "perham_repl_b8s": {"outline": "own", "die_max_um2": 26000.0, "utilization": (None, 64.0), "aspect": (1.6, 0.01),
+                        "west_band": (15.7, None), "channel_1": (13.7, 20.0), "channel_2": (15.3, 20.0),
+                        "level2_gap": (11.6, None), "east_strip": (20.5, None)},
+}
 
 # plan orientations in DEF terms: MY is FN, R180 is S, MX is FS
 ORIENTATIONS = {
@@ -153,35 +169,48 @@ def main():
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")) + macro_paths
     sizes = read_lef_sizes(lefs)
 
+    floorplan = read_def(args.floorplan)
+    design = floorplan.get("design")
+    if design not in BLOCKS:
+        fail("block %s has no figures in this check" % design)
+        design = BASE_DESIGN
+    figures = BLOCKS[design]
+
     outline = dict(line.split(None, 1) for line in open(args.outline) if line.strip())
     core = [float(v) for v in outline["core_area"].split()]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = core_width / core_height
-    if abs(aspect - 1.6) > 0.02:
-        fail("core aspect is %.3f, not 1.6 with the long side west to east" % aspect)
+    target, tolerance = figures["aspect"]
+    if abs(aspect - target) > tolerance * (target if figures["outline"] == "own" else 1.0):
+        fail("core aspect is %.4f, not %.1f within %s with the long side west to east" % (
+            aspect, target, "%.0f%%" % (100 * tolerance) if figures["outline"] == "own" else "%.2f" % tolerance))
+    given_config = args.base_config if figures["outline"] == "base" else args.config
+    source = "release 1.2" if figures["outline"] == "base" else "the flow configuration"
     for name in ("CORE_AREA", "DIE_AREA"):
-        frozen = [float(v) for v in (config_value(args.base_config, name) or "").split()]
+        frozen = [float(v) for v in (config_value(given_config, name) or "").split()]
         given = [float(v) for v in outline[name.lower()].split()]
         if len(frozen) != 4 or any(abs(a - b) > 1e-3 for a, b in zip(frozen, given)):
-            fail("%s is %s, release 1.2 has %s" % (name.lower(), " ".join("%.3f" % v for v in given),
-                                                  " ".join("%.3f" % v for v in frozen)))
+            fail("%s is %s, %s has %s" % (name.lower(), " ".join("%.3f" % v for v in given), source,
+                                         " ".join("%.3f" % v for v in frozen)))
+    die_box = [float(v) for v in outline["die_area"].split()]
+    die_area = (die_box[2] - die_box[0]) * (die_box[3] - die_box[1])
+    if "die_max_um2" in figures and die_area > figures["die_max_um2"] + 1e-6:
+        fail("die is %.1f um2, over %.0f um2" % (die_area, figures["die_max_um2"]))
 
     # utilization on the plan's basis, at the floorplan stage
     # The 53% band is that of the base, whose outline it set. A block built to stand in for the
-    # base keeps that outline and is held to a ceiling instead.
-    floorplan = read_def(args.floorplan)
-    design = floorplan.get("design")
+    # base keeps that outline and is held to a ceiling instead, as is a footprint set by its die.
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["components"].values() if master in sizes)
     utilization = 100.0 * used / (core_width * core_height)
-    if design == BASE_DESIGN:
-        rule = "the 53%% band of %s" % BASE_DESIGN
-        if not BASE_UTILIZATION[0] <= utilization <= BASE_UTILIZATION[1]:
-            fail("starting utilization is %.2f%%, not 53%%" % utilization)
+    low, high = figures["utilization"]
+    if low is not None:
+        rule = "the %.0f%% band of %s" % ((low + high) / 2, design)
+        if not low <= utilization <= high:
+            fail("starting utilization is %.2f%%, not %.0f%%" % (utilization, (low + high) / 2))
     else:
-        rule = "at most %.0f%% for %s on the release 1.2 outline, the 53%% band being the base's alone" % (
-            DERIVATIVE_UTILIZATION, design)
-        if utilization > DERIVATIVE_UTILIZATION:
-            fail("starting utilization is %.2f%%, over %.0f%%" % (utilization, DERIVATIVE_UTILIZATION))
+        rule = "at most %.0f%% for %s, the 53%% band being the base's alone" % (high, design)
+        if utilization > high:
+            fail("starting utilization is %.2f%%, over %.0f%%" % (utilization, high))
 
     placed = read_def(args.placed)
     dbu = placed["dbu"]
@@ -225,7 +254,8 @@ def main():
         for key in banks[0::2]:
             if core[3] - macros[key][3] > ROW_HEIGHT:
                 fail("%s is not flush with the north edge" % key)
-        channels = [("u_entry_mem1", "u_copy_mem0", CHANNEL), ("u_copy_mem0", "u_copy_mem1", CHANNEL)]
+        channels = [("u_entry_mem1", "u_copy_mem0", figures["channel_1"]), ("u_copy_mem0", "u_copy_mem1", figures["channel_2"]),
+                    ("u_copy_mem1", banks[0], figures["level2_gap"])]
         for first in range(0, len(banks), 4):
             west_upper, west_lower, east_upper, east_lower = banks[first:first + 4]
             channels += [(west_upper, east_upper, bank_channel), (west_lower, east_lower, bank_channel)]
@@ -239,11 +269,15 @@ def main():
                     fail("%s and %s are %.2f um apart, not back to back" % (east_upper, banks[first + 4], gap))
         for left, right, (low, high) in channels:
             channel = macros[right][0] - macros[left][2]
-            if not low - 1e-3 <= channel <= high + 1e-3:
-                fail("channel between %s and %s is %.2f um, not %.0f to %.0f um" % (left, right, channel, low, high))
-        strip = core[2] - max(m[2] for m in macros.values())
-        if strip < EAST_STRIP:
-            fail("the macro-free east strip is %.2f um wide" % strip)
+            if low is not None and channel < low - 1e-3 or high is not None and channel > high + 1e-3:
+                fail("channel between %s and %s is %.2f um, not %s to %s um" % (
+                    left, right, channel, "-" if low is None else "%.1f" % low, "-" if high is None else "%.1f" % high))
+        widths = {"west_band": macros["u_entry_mem1"][0] - core[0], "east_strip": core[2] - max(m[2] for m in macros.values())}
+        for name, width in widths.items():
+            low, high = figures[name]
+            if low is not None and width < low - 1e-3 or high is not None and width > high + 1e-3:
+                fail("the %s is %.2f um wide, not %s to %s um" % (name.replace("_", " "), width,
+                     "-" if low is None else "%.1f" % low, "-" if high is None else "%.1f" % high))
 
     # halos: no standard cell within 2 um of a macro
     for name, (master, location) in placed["components"].items():
@@ -315,9 +349,9 @@ def main():
     if plain != 16:
         fail("%d flops are outside the chains, the plan has the 16 reset synchronizer flops" % plain)
 
-    print("utilization %.2f%% on the plan's basis (%s), core %.2f x %.2f um, %d macros, %d chains of %d flops, "
-          "%d spare flops left out" % (utilization, rule, core_width, core_height, len(macros), len(chains),
-                                       scan_flops, spare_flops))
+    print("utilization %.2f%% on the plan's basis (%s), core %.3f x %.3f um (aspect %.4f), die %.1f um2, %d macros, "
+          "%d chains of %d flops, %d spare flops left out" % (utilization, rule, core_width, core_height, aspect, die_area,
+                                                              len(macros), len(chains), scan_flops, spare_flops))
     if failures:
         for message in failures[:40]:
             print("FAIL: " + message)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
@@ -29,17 +30,38 @@ def read_pins(path):
     return int(units.group(1)), pins
 
 
+def read_table(path, units):
+    """the signal pins of a pin table (flow/pin_table.py --shapes, flow/pin_spans.py), in DEF terms"""
+    lines = [line for line in open(path) if not line.startswith("#")]
+    rows = list(csv.DictReader(lines))
+    if not rows or not {"pin", "edge", "layer", "x_um", "y_um", "x0_um", "y0_um", "x1_um", "y1_um"} <= set(rows[0]):
+        sys.exit(f"pins_check: {path} is no pin table with shapes")
+    to_units = lambda value: int(round(float(value) * units))
+    return [{
+        "name": row["pin"],
+        "edge": row["edge"],
+        "shapes": [(row["layer"], tuple(to_units(row[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um")))],
+        "location": (to_units(row["x_um"]), to_units(row["y_um"])),
+        "orient": "N",
+    } for row in rows]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="signal pins of a layout against those of a reference layout")
+    parser = argparse.ArgumentParser(description="signal pins of a layout against those of a reference layout or pin table")
     parser.add_argument("def_file", metavar="def", help="layout whose pins are checked")
-    parser.add_argument("--reference", required=True, help="layout that gives the pins")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--reference", help="layout that gives the pins")
+    source.add_argument("--table", help="pin table that gives the pins")
     args = parser.parse_args()
 
     units, pins = read_pins(args.def_file)
-    reference_units, reference = read_pins(args.reference)
     failures = []
-    if units != reference_units:
-        failures.append(f"units are {units} per um, the reference has {reference_units}")
+    if args.reference:
+        reference_units, reference = read_pins(args.reference)
+        if units != reference_units:
+            failures.append(f"units are {units} per um, the reference has {reference_units}")
+    else:
+        reference = read_table(args.table, units)
 
     names = [pin["name"] for pin in pins]
     reference_names = [pin["name"] for pin in reference]
@@ -48,7 +70,7 @@ def main():
     for name in sorted(set(names) - set(reference_names)):
         failures.append(f"pin {name} is not in the reference")
     common = [name for name in names if name in set(reference_names)]
-    if common != [name for name in reference_names if name in set(names)]:
+    if args.reference and common != [name for name in reference_names if name in set(names)]:
         failures.append("the pins are listed in another order than in the reference")
 
     by_name = {pin["name"]: pin for pin in pins}
@@ -73,7 +95,7 @@ def main():
     if len(failures) > SHOWN_FAILURES:
         print("FAIL: %d more" % (len(failures) - SHOWN_FAILURES))
     verdict = "FAIL" if failures else "PASS"
-    print(f"PINS {len(pins)} signal pins against {len(reference)} of {args.reference}: {verdict}")
+    print(f"PINS {len(pins)} signal pins against {len(reference)} of {args.reference or args.table}: {verdict}")
     return 1 if failures else 0
 
 

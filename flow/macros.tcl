@@ -12,9 +12,25 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
-set west_band 24.0
-set level_channel 18.0
-set east_strip 28.0
+# band figures, in um, by block
+# west_band: from the core's west edge to level 1, for the descriptor input and the walkers' west
+# side. level_channel_1 and level_channel_2: between level 1 and level 2 and between the two level 2
+# macros, for the walkers' macro pins. east_strip: from the east bank column to the core's east edge,
+# for the copy output register, the credit ledger and the east pins. level2_gap_min: the least
+# distance from level 2 to the west bank column, which stands where the east strip puts the banks.
+# Release 1.2's outline (the base and the derivative perham_repl_b8) keeps the figures that it was
+# laid out with. The second footprint perham_repl_b8s is 13.23 um narrower and 8.1 um lower; its
+# bank columns and east strip keep their distances from the east edge, and the width comes out of
+# the west band (the sparsest band of release 1.5.1's placement, 41% of its free area) and the two
+# level channels (48% and 56%), each kept wide enough for what it held at the footprint's placement
+# density, while the gap beside level 2 (61%) keeps its 12.6 um (the band budget of run r34).
+set figures {
+    perham_repl     {west_band 24.0 level_channel_1 18.0 level_channel_2 18.0 east_strip 28.0 level2_gap_min 10.0}
+    perham_repl_b8  {west_band 24.0 level_channel_1 18.0 level_channel_2 18.0 east_strip 28.0 level2_gap_min 10.0}
+    perham_repl_b8s {west_band 16.4 level_channel_1 14.4 level_channel_2 16.0 east_strip 28.0 level2_gap_min 12.5}
+}
+if {![dict exists $figures $::env(DESIGN_NAME)]} { utl::error FLW 909 "no band figures for $::env(DESIGN_NAME)" }
+dict with figures $::env(DESIGN_NAME) {}
 set narrow_width 16.72
 set short_height 42.0
 set row_height 0.27
@@ -39,8 +55,8 @@ place_macro -macro_name [find_macro $block u_entry_mem1] -location [list $level1
 place_macro -macro_name [find_macro $block u_entry_mem0] -location [list $level1_x [expr {$core_y + $short_rows}]] -orientation R180
 
 # level 2
-set level2a_x [expr {$level1_x + $narrow_width + $level_channel}]
-set level2b_x [expr {$level2a_x + $narrow_width + $level_channel}]
+set level2a_x [expr {$level1_x + $narrow_width + $level_channel_1}]
+set level2b_x [expr {$level2a_x + $narrow_width + $level_channel_2}]
 place_macro -macro_name [find_macro $block u_copy_mem0] -location [list $level2a_x $core_y] -orientation MY
 place_macro -macro_name [find_macro $block u_copy_mem1] -location [list $level2b_x $core_y] -orientation R0
 
@@ -70,7 +86,7 @@ set east_column_x [expr {$core_x + $core_width - $east_strip - $bank_width}]
 set west_column_x [expr {$east_column_x - $count_channel - $bank_width - ($pairs - 1) * $pair_width}]
 set upper_y [expr {$core_y + floor(($core_height - $short_height) / $row_height) * $row_height}]
 set lower_y [expr {$upper_y - $short_rows}]
-if {$west_column_x < $level2b_x + $narrow_width + 10.0} {
+if {$west_column_x < $level2b_x + $narrow_width + $level2_gap_min} {
     utl::warn FLW 901 "count banks at x $west_column_x crowd level 2, which ends at [expr {$level2b_x + $narrow_width}]"
 }
 for {set pair 0} {$pair < $pairs} {incr pair} {
@@ -82,6 +98,8 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
 }
 
+puts [format "band figures: west band %.3f, level channels %.3f and %.3f, gap beside level 2 %.3f, east strip %.3f" \
+    $west_band $level_channel_1 $level_channel_2 [expr {$west_column_x - $level2b_x - $narrow_width}] $east_strip]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM

@@ -48,8 +48,11 @@ if {[info exists ::env(CORE_PERIOD_PS)]} {
     set file [open $library]
     set lines [split [read $file] \n]
     close $file
-    set comment [format {  comment : "timed with core_clk at a period of %.1f ps (%.0f MHz), the period that this layout was built at" ;} \
-        $period [expr {1e6 / $period}]]
+    # a second grade's views name the grade; VIEWS_GRADE_NOTE says how it stands to the layout
+    set note "the period that this layout was built at"
+    if {[info exists ::env(VIEWS_GRADE_NOTE)] && $::env(VIEWS_GRADE_NOTE) ne ""} { set note $::env(VIEWS_GRADE_NOTE) }
+    set comment [format {  comment : "timed with core_clk at a period of %.1f ps (%.0f MHz), %s" ;} \
+        $period [expr {1e6 / $period}] $note]
     set group [lsearch -regexp $lines {^library *\(}]
     if {$group < 0} { error "views: $library has no library group" }
     # the model's own comment, empty as written, stands right after the group's first line

@@ -1,0 +1,58 @@
+{
+  "top": "perham_repl_b8s",
+  "files": [
+    "build/b8s/src/rtl/sync_2ff.sv",
+    "build/b8s/src/rtl/reset_sync.sv",
+    "build/b8s/src/rtl/clock_gate.sv",
+    "build/b8s/src/rtl/sram_256x64.sv",
+    "build/b8s/src/rtl/sram_256x128.sv",
+    "build/b8s/src/rtl/sram_256x32.sv",
+    "build/b8s/src/rtl/class_queues.sv",
+    "build/b8s/src/rtl/entry_walker.sv",
+    "build/b8s/src/rtl/copy_walker.sv",
+    "build/b8s/src/rtl/copy_emitter.sv",
+    "build/b8s/src/rtl/credit_ledger.sv",
+    "build/b8s/src/rtl/count_bank.sv",
+    "build/b8s/src/rtl/refcount.sv",
+    "build/b8s/src/rtl/apb_bridge.sv",
+    "build/b8s/src/rtl/apb_regs.sv",
+    "build/b8s/src/rtl/perham_repl_b8s.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.1198, "target_ns": 1.1198},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "perham_repl_tb",
+    "files": ["build/b8s/src/models/fakeram_256x64.sv", "build/b8s/src/models/fakeram_256x128.sv", "build/b8s/src/models/fakeram7_256x32.sv", "build/b8s/src/tb/repl_model_pkg.sv", "build/b8s/src/tb/perham_repl_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "defines": {"REPL_TOP": "perham_repl_b8s", "REPL_COUNT_BANKS": "8", "REPL_BANK_QUEUE": "10", "REPL_WALK_SLOTS": "3"},
+    "plusargs": [
+      "+test=workload",
+      "+test=stress",
+      "+test=line_rate",
+      "+test=latency",
+      "+test=credit",
+      "+test=lists",
+      "+test=backpressure",
+      "+test=preempt",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=both_reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/b8s/src/tb/repl_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config_b8s.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_copy_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
