@@ -91,7 +91,7 @@ signoff: views eco-views eco-synth eco2-views eco2-synth b8-views b8-frozen-star
 # with the committed digests first and stops on a difference; make layout-digests writes them again
 # after a change that a release makes on purpose.
 LAYOUT_DIGESTS = signoff/layout_digests.txt
-LAYOUT_DIGEST_RELEASE ?= release 1.6
+LAYOUT_DIGEST_RELEASE ?= release 1.7
 LAYOUT_DIGEST_FILES = build/b8/synth/perham_repl_b8.v build/flow/final/perham_repl.def \
 	build/eco/final/perham_repl.def build/eco2/final/perham_repl.def build/b8/final/perham_repl_b8.def \
 	build/b8s/final/perham_repl_b8s.def

@@ -157,4 +157,12 @@ B8S_PICTURE ?= doc/layout_b8s.png
 b8s-layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(B8S_DIR)/final/$(B8S_TOP).def $(B8S_PICTURE)
 
+# the copy bus from the emitter's output registers to the east pins, on a layout's DEF (the final one
+# by default)
+.PHONY: b8s-bus-picture
+B8S_BUS_DEF ?= $(B8S_DIR)/final/$(B8S_TOP).def
+B8S_BUS_PICTURE ?= doc/copy_bus_b8s.png
+b8s-bus-picture:
+	$(PYTHON_EXE) flow/bus_picture.py $(B8S_BUS_DEF) $(B8S_BUS_PICTURE) copy_data
+
 .DEFAULT_GOAL := $(b8s_layout_default_goal)

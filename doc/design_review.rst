@@ -504,3 +504,83 @@ runs of r24 to r26 (R38 to R42). R43 was found by the first runs of the new benc
        ``b8/tb.patch``, which is made again to apply without fuzz.
      - clean-checkout builds of every configuration's sources; the sign-off's design and bench checks
        on all five configurations (r32, r33)
+   * - R49
+     - Cutting 8.1 um of height does not shorten the stretch in which the banks stand beside level 2:
+       both stacks are 84 um tall and flush with opposite edges, so the lower banks drop from
+       y = 49.68 to 41.58 um while level 2 still ends at 84 um, and the stretch grows from 34.3 to
+       42.4 um. The height comes out of the band north of the levels and the band under the banks,
+       which loses about 16% of its area and carries the tightest 1.0 GHz paths (credit test +15.0 ps,
+       ledger +34.5 ps). A mean density of 58.6% hides it.
+     - high
+     - The width is cut west of the banks, and the bank columns and the east strip keep their
+       distances from the east edge. Each band's padded cell area is counted from release 1.5.1's
+       placed database against its area in the new outline at the footprint's placement density
+       (``make b8s-band-count``) before the outline is fixed; the band under the banks and the band
+       north of the levels, which cannot hold what they held, spill into the neighbouring bank
+       channels, east strip and west band, which have room, under the placer's density limit.
+     - the band budget and the density by band of the footprint's own placement, the density and
+       congestion maps, and the credit ledger's and emitter's paths at placement at 1.000 ns (r34)
+   * - R50
+     - Renaming only the netlist, DEF, GDS, LEF and Liberty leaves the RTL's top ``perham_repl_b8``,
+       while the sign-off reads RTL and netlists under one top, and the frozen check reads its start
+       as the design's own block, whose DEF names ``perham_repl_b8``.
+     - high
+     - Make writes a renamed copy of the derivative's sources (``make b8s-sources``); both new design
+       files name ``perham_repl_b8s`` as top and ``REPL_TOP``; the frozen start is release 1.5.1's
+       final DEF with its design renamed (``make b8s-frozen-start``); ``checks/netlist_same.py``
+       compares the synthesized netlist with release 1.5.1's after the top's name is mapped.
+     - the design and bench checks, the equivalence and frozen checks of both new configurations;
+       ``make b8s-check-netlist`` and ``make b8s-test-netlist`` (one inverter made a buffer: it must
+       fail and name the line), in CI as well (r34)
+   * - R51
+     - No step placed pins on the new edges: the pin table generator dumps an existing DEF, the pin
+       placer follows a table, and the derivative's table has east pins up to y = 135.3 um and south
+       pins up to x = 200.1 um. The frozen order interleaves interfaces, so one range per interface
+       would break it.
+     - high
+     - ``flow/pin_spans.py`` lays each edge's frozen order onto the new edge: each pin follows the
+       band of the floorplan that it faces, mapped piecewise linearly between the macros' and the
+       core's edges of both floorplans, on its own layer's tracks and at least the minimum pitch of
+       0.096 um after the pin before it. The table ``b8s/pins.csv`` is committed with it; the pin
+       check compares the final DEF with the table.
+     - the frozen ``ports`` and ``pin_order`` items; ``make b8s-check-pins``, ``make b8s-test-pins``
+       (one pin moved by a track) and ``make b8s-test-pin-table`` (the committed table is the
+       generator's) (r34)
+   * - R52
+     - The floorplan check compared every block's die and core with release 1.2's, capped the
+       derivative's starting utilization at 56% and asked for an east strip of 26 um and level
+       channels of 16 to 20 um, so the new footprint would fail at its first landing.
+     - high
+     - The check holds each block to its own figures: release 1.2's outline and figures for the base
+       and the derivative, and for the new footprint its own outline, a die of at most 26,000 um2, the
+       core at 1.6:1 within 1%, a starting utilization of at most 64% on the plan's basis and the
+       least widths of the band budget. The README states the footprint's starting utilization as a
+       deviation from the specification's 53%.
+     - the floorplan check passing on the new footprint and failing the base with the new outline in
+       its outline report (``ci-floorplan-outline``), in CI (r34)
+   * - R53
+     - A gate of global-routing overflow no worse than release 1.5.1's by layer would fail on the
+       narrower die's own rise in demand on M6, and it named no lever.
+     - medium
+     - Detailed routing starts when the overflow is within what detailed routing has cleared on this
+       block (about 220 tracks), spread and without a hotspot, with timing nearly met; the levers are
+       the layers' capacity, band density, pin spans and the copy bus's path, which
+       ``flow/bus_picture.py`` draws from the emitter's output registers to the east pins.
+     - overflow by layer, the congestion map and the copy bus's picture at each attempt (r34)
+   * - R54
+     - An idle-gate ``[[fault]]`` copied from the derivative would run its test on the derivative's
+       netlists, so the new footprint's faults check would test the old layout's clock-gate joins.
+     - medium
+     - ``make sim-b8s-idle-gates`` runs the idle-gate case on the footprint's own RTL and netlists;
+       both new configurations' faults plant ``tests/faults/b8s_idle_gate_held.patch`` in the
+       footprint's sources and run it.
+     - the faults check of both new configurations (r34)
+   * - R55
+     - The join rule's gate and buffer delay (79 ps) was measured on release 1.5.1's tree, and every
+       join moves with the floorplan.
+     - low
+     - The delay is measured again on the footprint's first tree after global routing (76.6 to 80.6
+       ps, mean 78.4 ps) and set to 78 ps before the rule is applied to all twelve gates; the gate
+       report (``make b8s-gate-paths``) gives each gate's delay and each macro's clock arrival against
+       the register median after routing.
+     - the gate report at global routing of the first layout and at the final stage (r34)

@@ -484,3 +484,86 @@ delay stays below 350 ps, so the slice balances with its neighbours as before. A
 ungated leaf of ``core_clk`` and off the scan chains, as in the base. The derivative takes one-copy
 descriptors at one per cycle (interface specification, "Derivative perham_repl_b8"), so an egress
 path that relied on ``desc_ready`` falling at that rate sees it stay high.
+
+Second footprint ``perham_repl_b8s``
+------------------------------------
+
+Release 1.7 is the derivative of release 1.5.1 in a smaller outline, under its own cell name, so that a
+chip library can hold both footprints. A slice takes either; the chip's floorplan decides, since the
+outline and the pin positions differ.
+
+.. list-table:: What differs between the two footprints of the derivative
+   :header-rows: 1
+
+   * - item
+     - ``perham_repl_b8`` (release 1.5.1)
+     - ``perham_repl_b8s`` (release 1.7)
+   * - cell name, in the netlist, DEF, GDS, LEF and Liberty
+     - ``perham_repl_b8``
+     - ``perham_repl_b8s``
+   * - die
+     - 216.378 x 136.080 um, 29,444.7 um2
+     - 203.148 x 127.980 um, 25,998.9 um2
+   * - core, aspect
+     - 214.218 x 133.920 um, 1.600
+     - 200.988 x 125.820 um, 1.597
+   * - pin positions
+     - release 1.2's (``b8/pins.csv``)
+     - ``b8s/pins.csv``: each pin moved along its own edge with the floorplan band that it faces; west
+       pins at y 82.572 to 118.860 um, east 0.972 to 127.164 um, south x 105.852 to 186.828 um, north
+       105.564 to 154.092 um
+   * - M9 supply straps
+     - 11 per net
+     - 10 per net, the grid derived again for the die with the same straps, pitch rule and layers
+   * - spare groups
+     - 88
+     - 66, 0.88% of the cell area, every logic cell within 18.06 um of a group
+   * - starting utilization on the plan's basis
+     - 55.79%
+     - 63.27%, a deviation from the specification's 53%
+
+What does not differ: the ports, the edge of every pin (descriptors west; copies and credit returns
+east; decrements and freed pointers north; APB, clocks, resets and scan south) and the order of the
+pins along each edge, the pin layers (M4 west and east, M5 south and north) and shapes, the function
+and the bench, the port budgets, the constraints, the clocks and the grades (893 MHz and 1.0 GHz from
+one layout), the reserved M6 and M7 tracks, the M8 and M9 supply layers, the scan chains and their
+ports, and the SRAM clock gates. The sign-off keeps the ports and the pin order equal to release
+1.5.1's final DEF.
+
+``make b8s-views`` builds the views of the 1.0 GHz grade into ``build/b8s/views`` and ``make
+b8s-views-893`` those of the 893 MHz grade into ``build/b8s/views_893``, each with the GDS, netlist,
+functional, shift and model constraints, SS and FF parasitics, the LEF abstract with the reserved
+tracks, SS and FF timing models, the pin table and the spare table, under the name
+``perham_repl_b8s``. The two grades' timing models differ in their comment (the period they were
+timed at) and in one arc by 0.1 fs; the arcs do not depend on the period.
+
+.. list-table:: ``perham_repl_b8s`` at its two grades, run r34 (power: estimates on typical-only SRAM views)
+   :header-rows: 1
+
+   * - item
+     - 893 MHz
+     - 1.0 GHz
+   * - power at the workload, TT
+     - 35.8 mW (goal at most 40.0)
+     - 37.8 mW (goal at most 42.0)
+   * - worst setup slack at SS, func and shift
+     - +151.4 ps, +197.4 ps
+     - +31.6 ps, +77.6 ps
+   * - hold slack of the block alone at SS and FF
+     - +29.5, +10.5 ps
+     - +29.5, +10.5 ps
+   * - clock insertion of ``core_clk``, max at SS, TT, FF
+     - 321.1, 231.8, 181.6 ps (the same tree)
+     - 321.1, 231.8, 181.6 ps
+   * - macro clock pins at SS, against the register median
+     - 267.2 to 301.8 ps, -8.0 to +26.6 ps
+     - the same
+   * - static IR drop, fed at every M9 strap
+     - 0.77% VDD, 0.67% VSS
+     - 0.78% VDD, 0.68% VSS
+   * - sign-off
+     - every check passed but the record (r34)
+     - every check passed but the record (r34)
+
+The chip's drop budget and insertion delay stay within 3% per rail and 350 ps with this footprint as
+with release 1.5.1's, so a slice balances with its neighbours as before.

@@ -1298,3 +1298,61 @@ buffer of ``free_ready`` (an HB1xp67) and its inverter with 12 and 22 fF: the sl
 218 and 237 ps and setup at SS fell to -135.0 ps at ``free_out_valid`` and -70.9 to -122.8 ps at the
 ``free_ptr`` bits. The second placement takes the pointer's gates first and gives ``free_ready`` its
 own buffer and inverter; every changed endpoint then keeps at least +124.6 ps at SS (r31).
+
+Release 1.7: the derivative in a smaller outline (``perham_repl_b8s``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is placed 16 times, and release 1.5.1's derivative keeps release 1.2's outline, a die of
+29,444.7 um2 whose standard-cell area is about half full. Release 1.7 is a second footprint of the
+derivative with the same logic, ports, pin edges and pin order, in a die of at most 26,000 um2 with
+the core at 1.6:1 within 1%, built at 1.000 ns and signed off at 893 MHz and 1.0 GHz from one layout.
+It saves about 55,000 um2 over the 16 slices. The base and release 1.5.1's derivative stay as they
+are, and release 1.5.1's footprint stays released at the specification's outline.
+
+Outline. 466 rows of 0.27 um and 3,722 sites of 0.054 um give a core of 200.988 x 125.820 um (aspect
+1.597) and, with the margins of 1.08 um, a die of 203.148 x 127.980 um, 25,998.9 um2. The starting
+utilization on the plan's basis is 63.27%, against the specification's 53%, from which the base's
+outline follows: this footprint is set by its die area instead, and that is a deviation from the
+specification that the README states.
+
+Sources. ``make b8s-sources`` copies the derivative's sources and renames the top module to
+``perham_repl_b8s``, the cell name of the netlist, DEF, GDS, LEF and Liberty, since a chip library
+that holds both footprints cannot hold two abstracts of one name. Both new design files name that top
+and set ``REPL_TOP`` to it, so the bench, mutants and RTL checks see the same top as the equivalence,
+gate-level and frozen checks, and the locked bench files stay as they are. ``checks/netlist_same.py``
+compares the synthesized netlist with release 1.5.1's after the name is mapped.
+
+Band budget. The height cut of 8.1 um comes out of two bands, the band north of the levels and the
+band under the banks, since both macro stacks are 84 um tall and flush with opposite edges; the stretch
+in which the lower banks stand beside level 2 grows from 34.3 to 42.4 um. The width cut of 13.23 um is
+taken west of the banks, and the bank columns and east strip keep their distances from the east edge.
+``flow/band_count.py`` counts each band's padded cell area in release 1.5.1's placed database and sets
+it against the band's free area in the new floorplan at the footprint's placement density of 0.70
+(the derivative's 0.64 is below the footprint's padded utilization of 64.8%). The west band (41% full
+in release 1.5.1) gives 7.6 um, the level channels 3.6 and 2.0 um, and the gap beside level 2 keeps its
+12.6 um (61%). The band under the banks would need 115% of its new area and the band north of the
+levels 104%; the bank channels (76%) and the east strip (71%) beside the first and the west band and
+channels beside the second have room for what they cannot hold, and the placer's density limit moves
+it there (run r34 gives the budget and the footprint's own placement by band). The floorplan check
+holds the footprint to the least widths of the budget.
+
+Pins. ``flow/pin_spans.py`` lays each edge's frozen order onto the new edge. Each pin serves the logic
+of the band that it faces, and the band moves or shrinks with the outline, so its place along the edge
+is mapped piecewise linearly between the macros' and the core's edges in both floorplans: along the
+south and north edges between level 1, each level 2 macro and the bank columns, along the west edge
+between the core's edges and the top of the level stacks, and along the east edge between the core's
+edges and the foot of the bank columns. Runs of one interface keep their span within their band, and
+interleaved interfaces keep their order. Each pin is put on its own layer's track (M4 west and east,
+M5 south and north, release 1.2's layers), at least 0.096 um after the pin before it.
+
+Clock tree. The twelve SRAM gates join the built tree by the derivative's one rule: the net that
+brings the macro's clock nearest the register median, counting the gate's and its buffer's delay,
+within reach of the macro pin. That delay is measured again on the footprint's first tree after global
+routing (76.6 to 80.6 ps, mean 78.4 ps) and set to 78 ps. ``flow/gate_paths.tcl`` reports each gate's
+delay and each macro's clock arrival against the median of the register clock pins on the core
+clock's tree after routing.
+
+Routing. Detailed routing starts when global routing's overflow is within what detailed routing has
+cleared on this block (about 220 tracks, release 1.4), spread and without a hotspot, with timing nearly
+met at placement. ``flow/bus_picture.py`` draws the copy bus from the emitter's output registers to
+the east pins, for reading its path at each attempt.

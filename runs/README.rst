@@ -322,6 +322,16 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - not run (incremental)
      - 0
      - 8,740
+   * - r34
+     - release 1.7, the derivative's second footprint ``perham_repl_b8s`` in a die of 25,998.9 um2
+     - band budget, two layouts (SRAM gate delay 79 and 78 ps), sign-off of both grades: every check
+       passed but ``record``, which needs the record run
+     - +31.6 at 1.0 GHz, +151.4 at 893 MHz
+     - 0
+     - +10.5
+     - 193 at global route
+     - 0
+     - 9,600
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
 r25, r29 and r32 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
