@@ -537,7 +537,7 @@ tracks, SS and FF timing models, the pin table and the spare table, under the na
 ``perham_repl_b8s``. The two grades' timing models differ in their comment (the period they were
 timed at) and in one arc by 0.1 fs; the arcs do not depend on the period.
 
-.. list-table:: ``perham_repl_b8s`` at its two grades, run r34 (power: estimates on typical-only SRAM views)
+.. list-table:: ``perham_repl_b8s`` at its two grades, runs r34 and r35 (power: estimates on typical-only SRAM views)
    :header-rows: 1
 
    * - item
@@ -562,8 +562,8 @@ timed at) and in one arc by 0.1 fs; the arcs do not depend on the period.
      - 0.77% VDD, 0.67% VSS
      - 0.78% VDD, 0.68% VSS
    * - sign-off
-     - every check passed but the record (r34)
-     - every check passed but the record (r34)
+     - SIGNOFF PASS (record run r35)
+     - SIGNOFF PASS (record run r35)
 
 The chip's drop budget and insertion delay stay within 3% per rail and 350 ps with this footprint as
 with release 1.5.1's, so a slice balances with its neighbours as before.

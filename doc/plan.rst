@@ -1300,7 +1300,7 @@ buffer of ``free_ready`` (an HB1xp67) and its inverter with 12 and 22 fF: the sl
 own buffer and inverter; every changed endpoint then keeps at least +124.6 ps at SS (r31).
 
 Release 1.7: the derivative in a smaller outline (``perham_repl_b8s``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block is placed 16 times, and release 1.5.1's derivative keeps release 1.2's outline, a die of
 29,444.7 um2 whose standard-cell area is about half full. Release 1.7 is a second footprint of the

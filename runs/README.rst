@@ -332,8 +332,17 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 193 at global route
      - 0
      - 9,600
+   * - r35
+     - release 1.7 with 1.2, 1.2.1, 1.6 and the derivative, clean checkout of ``23c2cb6``
+     - whole sign-off of seven configurations with ``--record``: SIGNOFF PASS for all seven
+     - +31.6 at 1.0 GHz, +151.4 at 893 MHz (release 1.7)
+     - 0
+     - +10.5
+     - 193 at global route
+     - 0
+     - 9,600
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
-r25, r29 and r32 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
+r25, r29, r32 and r35 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
 by hand. The figures of the rows r19 to r25 are the derivative's; r24 and r25 give the 1.0 GHz slack
 first.

@@ -33,6 +33,22 @@ Outline
 127.980 um, 25,998.9 um2. Starting utilization 63.27% on the plan's basis (floorplan check), against
 55.79% for release 1.5.1 in release 1.2's outline and the specification's 53%.
 
+Macro places (``flow/macros.tcl`` with the footprint's figures; ``make b8s-floorplan``), lower left
+corners in um, against release 1.5.1's::
+
+    macro                        footprint                release 1.5.1
+    entry_mem1 (level 1)          17.480   1.104 MY         25.080   1.104 MY
+    entry_mem0 (level 1)          17.480  43.224 R180       25.080  43.224 R180
+    copy_mem0 (level 2)           48.600   1.104 MY         59.800   1.104 MY
+    copy_mem1 (level 2)           81.320   1.104 R0         94.520   1.104 R0
+    count_bank0, 1 (west column) 110.628  84.792 / 42.672  123.858  92.904 / 50.784
+    count_bank2, 3               133.988  84.792 / 42.672  147.218  92.904 / 50.784
+    count_bank4, 5               142.348  84.792 / 42.672  155.578  92.904 / 50.784
+    count_bank6, 7 (east column) 165.708  84.792 / 42.672  178.938  92.904 / 50.784
+
+West band 16.4 um (24.0), level channels 14.4 and 16.0 um (18.0 each), gap beside level 2 12.588 um
+(12.618), bank channels 15.0 um, east strip 28.0 um (28.0); the banks keep their orientations.
+
 Band budget
 -----------
 

@@ -73,6 +73,56 @@ perham_repl_b8_1g,setup_slack_ns,0.027084
 perham_repl_b8_1g,synth_cells,49489
 perham_repl_b8_1g,timed_endpoints,56404
 perham_repl_b8_1g,wire_length_um,459156
+perham_repl_b8s,bench_copy_rate_aligned_pct,100
+perham_repl_b8s,bench_copy_rate_line_pct,100
+perham_repl_b8s,bench_copy_rate_pct,100
+perham_repl_b8s,bench_copy_rate_stress_pct,100
+perham_repl_b8s,bench_cycles,17030
+perham_repl_b8s,bench_dec_rate_aligned_pct,100
+perham_repl_b8s,bench_dec_rate_line_pct,100
+perham_repl_b8s,bench_dec_rate_pct,100
+perham_repl_b8s,bench_dec_rate_stress_pct,100
+perham_repl_b8s,bench_first_copy_latency_cycles,6
+perham_repl_b8s,bench_free_burst_latency_cycles,4
+perham_repl_b8s,bench_free_latency_cycles,4
+perham_repl_b8s,cell_area_um2,9600.48
+perham_repl_b8s,core_area_um2,25288.3
+perham_repl_b8s,die_area_um2,25998.9
+perham_repl_b8s,excepted_endpoints,7436
+perham_repl_b8s,exceptions,16
+perham_repl_b8s,hold_slack_ns,0.010457
+perham_repl_b8s,max_delays_ns,4.1198
+perham_repl_b8s,period_ns,1.1198
+perham_repl_b8s,power_mw,35.7576
+perham_repl_b8s,setup_slack_ns,0.151371
+perham_repl_b8s,synth_cells,49489
+perham_repl_b8s,timed_endpoints,56404
+perham_repl_b8s,wire_length_um,450612
+perham_repl_b8s_1g,bench_copy_rate_aligned_pct,100
+perham_repl_b8s_1g,bench_copy_rate_line_pct,100
+perham_repl_b8s_1g,bench_copy_rate_pct,100
+perham_repl_b8s_1g,bench_copy_rate_stress_pct,100
+perham_repl_b8s_1g,bench_cycles,17524
+perham_repl_b8s_1g,bench_dec_rate_aligned_pct,100
+perham_repl_b8s_1g,bench_dec_rate_line_pct,100
+perham_repl_b8s_1g,bench_dec_rate_pct,100
+perham_repl_b8s_1g,bench_dec_rate_stress_pct,100
+perham_repl_b8s_1g,bench_first_copy_latency_cycles,6
+perham_repl_b8s_1g,bench_free_burst_latency_cycles,4
+perham_repl_b8s_1g,bench_free_latency_cycles,4
+perham_repl_b8s_1g,cell_area_um2,9600.48
+perham_repl_b8s_1g,core_area_um2,25288.3
+perham_repl_b8s_1g,die_area_um2,25998.9
+perham_repl_b8s_1g,excepted_endpoints,7436
+perham_repl_b8s_1g,exceptions,16
+perham_repl_b8s_1g,hold_slack_ns,0.010457
+perham_repl_b8s_1g,max_delays_ns,4
+perham_repl_b8s_1g,period_ns,1
+perham_repl_b8s_1g,power_mw,37.7512
+perham_repl_b8s_1g,setup_slack_ns,0.031571
+perham_repl_b8s_1g,synth_cells,49489
+perham_repl_b8s_1g,timed_endpoints,56404
+perham_repl_b8s_1g,wire_length_um,450612
 perham_repl_eco1,bench_copy_rate_aligned_pct,82.167
 perham_repl_eco1,bench_copy_rate_line_pct,100
 perham_repl_eco1,bench_copy_rate_pct,100
