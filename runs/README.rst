@@ -341,6 +341,15 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 193 at global route
      - 0
      - 9,600
+   * - r36
+     - release 1.7, clean checkout of ``b22acd7``
+     - whole sign-off of seven configurations with ``--release``: SIGNOFF PASS for all seven
+     - +31.6 at 1.0 GHz, +151.4 at 893 MHz (release 1.7)
+     - 0
+     - +10.5
+     - 193 at global route
+     - 0
+     - 9,600
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
 r25, r29, r32 and r35 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
