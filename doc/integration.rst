@@ -86,8 +86,8 @@ patterns must treat it as uncontrolled.
 
 Release 1.2.1 is the release 1.2 block changed in metal: 24 spare cells from 7 groups count an error
 event that falls in the cycle of its counter's clearing write, so that the counter reads 1 after the
-clear instead of 0 (interface specification, "Error counters"). Software that reads a counter and then
-writes it to clear it no longer loses an event between the two accesses. The pins, the pin shapes,
+clear instead of 0 (interface specification, "APB registers"). Events after the cycle in which a read
+samples the counter and before the cycle of its clearing write are lost. The pins, the pin shapes,
 the outline, the clock tree, the M8 and M9 supply and every cell and its place are those of release
 1.2, so the views differ in the routing of 68 nets and in the netlist.
 
@@ -291,10 +291,12 @@ The length covers the other domain's synchronizer and the return of the crossing
 acknowledge to 0, with both clocks running. A core reset loses the decrements and freed pointers in
 flight and leaves the counts stale, so it must be applied together with the resets of every holder of
 this slice's segment pointers: the buffer manager, the descriptor source, the egress queue manager and
-the egress scheduler. None of them may leave reset before all have been cleared, and software writes
-the credit limits again afterwards. An APB reset alone leaves traffic running. An APB access in flight
-at a core reset ends with ``apb_pslverr``, and so does an access to core state while the core is in
-reset.
+the egress scheduler. None of them may leave reset before all have been cleared. Software then writes
+the credit limits again, in accesses that start at or after the fourth ``apb_clk`` edge after
+``core_rst_n`` rises, or repeats every limit write that ends with ``apb_pslverr``. An APB reset alone
+leaves traffic running. An APB access in flight at a core reset ends with ``apb_pslverr`` and may have
+taken effect before the reset. An access to core state that starts while the core is in reset or
+before that ``apb_clk`` edge ends with ``apb_pslverr`` and is not performed.
 
 Test
 ----

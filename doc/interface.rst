@@ -314,8 +314,8 @@ so no copy leaves until its queue's limit is written.
 - Sending a copy subtracts its segment count from its queue's credit.
 - A credit return adds ``credit_segments`` to the credit of ``credit_queue``. If the result would exceed
   the limit, the credit becomes the limit and ``ERR_CREDIT`` counts one. A return to a queue at or above
-  ``CREDIT_QUEUES`` changes nothing and counts one in ``ERR_CREDIT``. A return with ``credit_segments``
-  of 0 changes nothing.
+  ``CREDIT_QUEUES`` changes nothing and counts one in ``ERR_CREDIT``, whatever its segment count. A
+  return with ``credit_segments`` of 0 changes nothing.
 - Writing a limit adds the new limit minus the old one to the credit. A queue with 600 segments
   outstanding and a credit of 400 that is raised from 1,000 to 1,200 therefore has a credit of 600, and
   at most 1,200 segments are ever outstanding. Lowering a limit below the outstanding segments makes the
@@ -324,8 +324,9 @@ so no copy leaves until its queue's limit is written.
   limit applies to their sum.
 - A limit below 63 is refused with ``PSLVERR`` and changes nothing.
 
-Returns take effect on the credit two cycles after the return's edge. A copy may leave up to three
-cycles after the credit that it needed was returned.
+Returns take effect on the credit two cycles after the return's edge. A copy held only by the credit
+of a return taken on edge *e* has ``copy_valid`` high at the latest in the cycle that starts at edge
+*e* + 4.
 
 Reference counts
 ~~~~~~~~~~~~~~~~
@@ -376,15 +377,20 @@ synchronizers of both domains and the clearing of the APB request handshake.
      - effect
    * - ``core_rst_n`` low
      - ``desc_ready``, ``dec_ready``, ``copy_valid`` and ``free_valid`` are 0 from the second edge of
-       ``core_clk`` after the fall until four edges after the rise. Class queues, walks, pending copies,
-       set and decrement operations and the free FIFO are discarded, credits and limits are 0 and error
+       ``core_clk`` after the fall until four edges after the rise. ``desc_ready`` returns to 1 in the
+       cycle that starts at the fourth ``core_clk`` edge after the rise and ``dec_ready`` one cycle later
+       (an edge later when the rise is close to an edge). Class queues, walks, pending copies, set and
+       decrement operations and the free FIFO are discarded, credits and limits are 0 and error
        counters are 0. List and count memories keep their contents, so the counts are stale. Credit
-       returns while the core is in reset are ignored. The APB side ends an access in flight to core state
-       with ``PSLVERR`` and never performs it afterwards, and every access to core state while the core is
-       in reset ends with ``PSLVERR``.
+       returns while the core is in reset are ignored. An access to core state in flight at the reset
+       ends with ``PSLVERR``. It may have taken effect before the reset and is never performed after it.
+       The APB side treats the core as in reset until the fourth ``apb_clk`` edge after the rise (30 to
+       40 ns), and an access to core state that starts before that edge ends with ``PSLVERR`` and is not
+       performed.
    * - ``apb_rst_n`` low
      - ``apb_pready`` is 0 until four ``apb_clk`` edges after the rise. Index and staging registers are 0.
-       An access to core state in flight is abandoned and is never performed. Traffic goes on unchanged.
+       An access to core state in flight is abandoned. It may have taken effect before the reset and is
+       never performed after it. Traffic goes on unchanged.
    * - both
      - both of the above
 
@@ -399,7 +405,8 @@ APB registers
 Accesses to the APB-domain registers (``ID``, ``CONFIG``, the index and staging registers) complete with
 no wait state. All others reach core state through a clock-domain crossing and complete after the core
 acknowledges, in about 8 cycles of ``apb_clk``. An access to an unmapped address ends with ``PSLVERR``
-and read data 0. Reserved bits read 0.
+and read data 0. A write to ``ID`` or ``CONFIG`` is ignored and ends without ``PSLVERR``, and so is a
+write to ``STATUS`` or ``QUEUE_CREDIT`` while the core is not in reset. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +427,8 @@ and read data 0. Reserved bits read 0.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``DRAINED``: 1 when every walk that started before the last head-entry write has ended.
-       1 after reset.
+     - [0] ``DRAINED``: 1 when every walk that started before the last head-entry write (an entry write
+       with ``is_head`` 1) has ended. 1 after reset.
    * - 0x010
      - ``ENTRY_INDEX``
      - RW
@@ -434,7 +441,8 @@ and read data 0. Reserved bits read 0.
      - ``ENTRY_DATA1``
      - RW
      - entry bits 63:32 (staging). A write commits ``{ENTRY_DATA1, ENTRY_DATA0}`` to entry
-       ``ENTRY_INDEX`` in one memory cycle.
+       ``ENTRY_INDEX`` in one memory cycle. A commit that ends with ``PSLVERR`` leaves ``ENTRY_INDEX``
+       unchanged and the written word in ``ENTRY_DATA1``.
    * - 0x020
      - ``COPY_INDEX``
      - RW
@@ -448,7 +456,8 @@ and read data 0. Reserved bits read 0.
      - ``COPY_DATA3``
      - RW
      - word bits 127:96 (staging). A write commits the whole word, two records, to word
-       ``COPY_INDEX``.
+       ``COPY_INDEX``. A commit that ends with ``PSLVERR`` leaves ``COPY_INDEX`` unchanged and the
+       written word in ``COPY_DATA3``.
    * - 0x040
      - ``QUEUE_INDEX``
      - RW
@@ -461,7 +470,8 @@ and read data 0. Reserved bits read 0.
    * - 0x048
      - ``QUEUE_CREDIT``
      - RO
-     - credit of queue ``QUEUE_INDEX``, a signed 25-bit value sign-extended to 32 bits
+     - credit of queue ``QUEUE_INDEX``, a signed 25-bit value sign-extended to 32 bits. Reads 0 for a
+       queue at or above ``CREDIT_QUEUES``.
    * - 0x080
      - ``ERR_DESC``
      - RW
@@ -522,8 +532,9 @@ head-entry write then switches the list, because the head entry holds the first 
 total and the link to the rest. A walk reads each location once, when it visits it, so a walk that
 started before a head-entry write may see old or new entries and records wherever they were rewritten,
 and the counts stay exact because of the walk-end rules above. Software reuses the old locations only
-after ``STATUS.DRAINED`` reads 1. A list write takes the memory for one cycle and delays the walker by
-that cycle.
+after ``STATUS.DRAINED`` reads 1. Software that deletes a list by clearing ``is_head`` in its head entry
+makes a head-entry write afterwards (of an unchanged head entry, for example) before it waits for
+``DRAINED``. A list write takes the memory for one cycle and delays the walker by that cycle.
 
 Requests that meet
 ------------------
@@ -553,7 +564,7 @@ Requests that meet
    * - several pointers reach 0 in one cycle
      - all are freed, in a free order
    * - APB access to core state during a core reset
-     - ``PSLVERR``, not performed
+     - ``PSLVERR``, performed only if it reached the core before the reset
 
 Derivative ``perham_repl_b8``
 -----------------------------
