@@ -1147,8 +1147,8 @@ module perham_repl_tb;
     int decs_start;
     set_limits(0, 15, 4096);
     traffic_lists(10, 2, 6, 0, 15);
-    // one class, because strict priority under full load starves class 3 until its queue fills the port
-    generator(0, 9, 4'b0001, 1, 1, 0);
+    // all four classes
+    generator(0, 9, 4'b1111, 1, 1, 0);
     cycles(1500);
     copies_start = copies_taken;
     decs_start = decs_taken;
@@ -1163,23 +1163,24 @@ module perham_repl_tb;
   task automatic test_stress();
     int copies_start;
     int decs_start;
+    watchdog_cycles = 160000;
     set_limits(0, 15, 4096);
     traffic_lists(4, 1, 1, 0, 15);
     generator(0, 3, 4'b1111, 1, 1, 1);
     cycles(800);
     copies_start = copies_taken;
     decs_start = decs_taken;
-    cycles(5000);
-    $display("FIGURE copy_rate_stress_pct %s", percent(copies_taken - copies_start, 5000));
-    $display("FIGURE dec_rate_stress_pct %s", percent(decs_taken - decs_start, 5000));
+    cycles(100000);
+    $display("FIGURE copy_rate_stress_pct %s", percent(copies_taken - copies_start, 100000));
+    $display("FIGURE dec_rate_stress_pct %s", percent(decs_taken - decs_start, 100000));
 
     generator(0, 3, 4'b1111, 1, 1, 2);
     cycles(500);
     copies_start = copies_taken;
     decs_start = decs_taken;
-    cycles(3000);
-    $display("FIGURE copy_rate_aligned_pct %s", percent(copies_taken - copies_start, 3000));
-    $display("FIGURE dec_rate_aligned_pct %s", percent(decs_taken - decs_start, 3000));
+    cycles(40000);
+    $display("FIGURE copy_rate_aligned_pct %s", percent(copies_taken - copies_start, 40000));
+    $display("FIGURE dec_rate_aligned_pct %s", percent(decs_taken - decs_start, 40000));
     gen_on = 0;
     drain(3000, "stress");
   endtask
