@@ -10,6 +10,8 @@ include b8/sources.mk
 include b8/b8.mk
 include b8s/sources.mk
 include b8s/b8s.mk
+include base18/sources.mk
+include base18/base18.mk
 
 # stage keys
 # A stage runs again only when the content of its inputs or the key of the stage before it
@@ -73,28 +75,34 @@ VIEWS_GRADE ?=
 views-grade: final
 	$(call stage,views_$(VIEWS_GRADE),final,$(VIEWS_INPUTS),$(views_command))
 
-# sign-off and the own checks on the default build folder, which the sign-off configuration reads
+# sign-off and the own checks of release 1.8 of the base, in its own build folder
+# Release 1.2's layout is built in the default folder, because its final DEF is the start of the
+# frozen checks of release 1.8 and of the derivative, and the reference of the derivative's pins.
 SIGNOFF_OUT ?= build/signoff/perham_repl
 OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views check-spares
-# Release 1.2.1 is signed off with the release 1.2 layout that it changes, and the derivative
-# perham_repl_b8 with its own layout.
+BASE18_CHECK_VARIABLES = $(BASE18_VARIABLES) SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	XPROP_RTL="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 base_signoff_run = signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	done;
-signoff: views eco-views eco-synth eco2-views eco2-synth b8-views b8-frozen-start b8s-views b8s-views-893 b8s-frozen-start
+		$(MAKE) --no-print-directory $$check $(BASE18_CHECK_VARIABLES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory base18-check || status=1;
+signoff: final base18-views base18-synth b8-views b8-frozen-start b8s-views b8s-views-893 b8s-frozen-start
 	@$(MAKE) --no-print-directory check-layout-digests
-	@status=0; $(base_signoff_run) $(eco_signoff_run) $(eco2_signoff_run) $(b8_signoff_run) $(b8s_signoff_run) exit $$status
+	@status=0; $(base_signoff_run) $(b8_signoff_run) $(b8s_signoff_run) exit $$status
+
+.PHONY: base-signoff
+base-signoff: final base18-views base18-synth
+	@status=0; $(base_signoff_run) exit $$status
 
 # The release's netlist and layouts, as digests: the derivative's synthesized netlist and the final
-# DEFs of the base, its metal-only change and the derivative. make signoff compares the built files
-# with the committed digests first and stops on a difference; make layout-digests writes them again
-# after a change that a release makes on purpose.
+# DEFs of release 1.2, release 1.8 and the derivative's two footprints. make signoff compares the
+# built files with the committed digests first and stops on a difference; make layout-digests writes
+# them again after a change that a release makes on purpose.
 LAYOUT_DIGESTS = signoff/layout_digests.txt
-LAYOUT_DIGEST_RELEASE ?= release 1.7
+LAYOUT_DIGEST_RELEASE ?= release 1.8
 LAYOUT_DIGEST_FILES = build/b8/synth/perham_repl_b8.v build/flow/final/perham_repl.def \
-	build/eco/final/perham_repl.def build/eco2/final/perham_repl.def build/b8/final/perham_repl_b8.def \
-	build/b8s/final/perham_repl_b8s.def
+	build/base18/final/perham_repl.def build/b8/final/perham_repl_b8.def build/b8s/final/perham_repl_b8s.def
 .PHONY: layout-digests check-layout-digests test-layout-digests
 layout-digests:
 	python3 flow/layout_digests.py --write $(LAYOUT_DIGESTS) --release "$(LAYOUT_DIGEST_RELEASE)" $(LAYOUT_DIGEST_FILES)
@@ -120,92 +128,6 @@ test-layout-digests:
 		cat $(DIGEST_TEST_DIR)/check.log; echo "test-layout-digests: failed without naming the edited DEF"; exit 1; \
 	fi
 
-# releases 1.2, 1.2.1 and 1.6 alone
-.PHONY: base-signoff
-base-signoff: views eco-views eco-synth eco2-views eco2-synth
-	@status=0; $(base_signoff_run) $(eco_signoff_run) $(eco2_signoff_run) exit $$status
-
-# release 1.2.1: the error counters changed in metal on the release 1.2 layout
-# The patched RTL is synthesised for the equivalence checks only. The layout change is a script on
-# the final database, and its views are built as for the release 1.2 layout.
-ECO_BUILD = $(ECO_DIR)
-ECO1_INPUTS = eco/error_counters.tcl flow/scan_lib.tcl flow/eco_trunks.tcl tools/trunk_layers.tcl \
-	flow/cell_report.tcl flow/final_setup.tcl flow/final_timing.tcl
-ECO_SIGNOFF_OUT ?= build/signoff/perham_repl_eco1
-ECO_VARIABLES = BUILD_DIR=$(ECO_BUILD) LAYOUT_WORK=$(abspath $(BUILD_DIR))/layout FLOW_VARIANT=eco1
-.PHONY: eco-synth eco-layout eco-views eco-views-run eco-signoff eco-cases eco-picture
-
-eco-synth: eco-sources
-	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-
-eco-layout: final
-	$(call stage,eco1,final,$(ECO1_INPUTS),$(eco1_command))
-
-eco-views: eco-layout
-	$(call stage,eco1_views,eco1,$(VIEWS_INPUTS),$(MAKE) --no-print-directory eco-views-run $(ECO_VARIABLES))
-
-eco-views-run:
-	$(views_command)
-
-ECO_CHECK_VARIABLES = $(ECO_VARIABLES) SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
-	XPROP_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-eco_signoff_run = signoff run signoff/perham_repl_eco1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(ECO_CHECK_VARIABLES) || status=1; \
-	done;
-eco-signoff: eco-views eco-synth
-	@status=0; $(eco_signoff_run) exit $$status
-
-# release 1.6: the freed-pointer output stage changed in metal on the release 1.2.1 layout
-ECO2_BUILD = $(ECO2_DIR)
-.PHONY: eco2-synth
-
-eco2-synth: eco2-sources
-	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO2_BUILD) RTL_FILES="$$(ls $(ECO2_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-
-ECO2_INPUTS = eco/free_output.tcl eco/free_output_plan.py flow/eco_trunks.tcl tools/trunk_layers.tcl \
-	flow/cell_report.tcl flow/final_setup.tcl flow/final_timing.tcl
-ECO2_VARIABLES = BUILD_DIR=$(ECO2_BUILD) LAYOUT_WORK=$(abspath $(BUILD_DIR))/layout FLOW_VARIANT=eco2
-.PHONY: eco2-layout eco2-views eco2-picture
-
-eco2-layout: eco-layout
-	$(call stage,eco2,eco1,$(ECO2_INPUTS),$(eco2_command))
-
-eco2-views: eco2-layout
-	$(call stage,eco2_views,eco2,$(VIEWS_INPUTS),$(MAKE) --no-print-directory eco-views-run $(ECO2_VARIABLES))
-
-ECO2_SIGNOFF_OUT ?= build/signoff/perham_repl_eco2
-ECO2_CHECK_VARIABLES = $(ECO2_VARIABLES) SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics \
-	XPROP_RTL="$$(ls $(ECO2_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-eco2_signoff_run = signoff run signoff/perham_repl_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARIABLES) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory sim-free-burst || status=1;
-.PHONY: eco2-signoff
-eco2-signoff: eco2-views eco2-synth
-	@status=0; $(eco2_signoff_run) exit $$status
-
-# the cases that show the change once: the clearing-cycle case fails on the release RTL and netlist
-# and passes on the patched RTL and the changed netlist, and the release configuration's equivalence
-# check fails on the changed layout
-ECO_RELEASE_CONFIG = $(ECO_BUILD)/perham_repl_on_eco1.toml
-eco-cases: eco-views
-	@status=0; \
-	$(MAKE) --no-print-directory eco-sim-rtl || status=1; \
-	$(MAKE) --no-print-directory eco-sim-gates NETLIST=$(BUILD_DIR)/final/perham_repl.v EXPECT=fail || status=1; \
-	$(MAKE) --no-print-directory eco-sim-gates NETLIST=$(ECO_BUILD)/final/perham_repl.v EXPECT=pass || status=1; \
-	sed -e 's|^def = .*|def = "$(ECO_BUILD)/final/perham_repl.def"|' -e 's|^gds = .*|gds = "$(ECO_BUILD)/final/perham_repl.gds"|' \
-		signoff/perham_repl.toml > $(ECO_RELEASE_CONFIG); \
-	signoff run $(ECO_RELEASE_CONFIG) --only equiv --out build/signoff/perham_repl_on_eco1 > $(ECO_BUILD)/release_equiv.log 2>&1; \
-	if grep -E '^FAIL +equiv' $(ECO_BUILD)/release_equiv.log; then \
-		echo "release 1.2 equivalence check on the changed layout fails as expected"; \
-	else \
-		grep -E '^[A-Z/]+ +equiv' $(ECO_BUILD)/release_equiv.log; \
-		echo "release 1.2 equivalence check on the changed layout does not fail as expected"; status=1; \
-	fi; \
-	exit $$status
-
 # picture of the final block for the README
 PYTHON_EXE ?= python3
 layout-picture:
@@ -214,14 +136,6 @@ layout-picture:
 # the final block with its spare groups marked
 spare-picture:
 	$(PYTHON_EXE) flow/spare_picture.py $(BUILD_DIR)/final/$(DESIGN_TOP).def doc/spares.png
-
-# the part of the release 1.2.1 layout that its change touched, against the release 1.2 layout
-eco-picture:
-	$(PYTHON_EXE) flow/eco_picture.py $(BUILD_DIR)/final/perham_repl.def $(ECO_BUILD)/final/perham_repl.def doc/eco.png
-
-# the part of the release 1.6 layout that its change touched, against the release 1.2.1 layout
-eco2-picture:
-	$(PYTHON_EXE) flow/eco_picture.py $(ECO_BUILD)/final/perham_repl.def $(ECO2_BUILD)/final/perham_repl.def doc/eco2.png
 
 # pictures of one stage
 PICTURE_STAGE ?= 3_place

@@ -1,21 +1,21 @@
 {
   "top": "perham_repl",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/class_queues.sv",
-    "rtl/entry_walker.sv",
-    "rtl/copy_walker.sv",
-    "rtl/copy_emitter.sv",
-    "rtl/credit_ledger.sv",
-    "rtl/count_bank.sv",
-    "rtl/refcount.sv",
-    "rtl/apb_bridge.sv",
-    "rtl/apb_regs.sv",
-    "rtl/perham_repl.sv"
+    "build/base18/src/rtl/sync_2ff.sv",
+    "build/base18/src/rtl/reset_sync.sv",
+    "build/base18/src/rtl/clock_gate.sv",
+    "build/base18/src/rtl/sram_256x64.sv",
+    "build/base18/src/rtl/sram_256x128.sv",
+    "build/base18/src/rtl/class_queues.sv",
+    "build/base18/src/rtl/entry_walker.sv",
+    "build/base18/src/rtl/copy_walker.sv",
+    "build/base18/src/rtl/copy_emitter.sv",
+    "build/base18/src/rtl/credit_ledger.sv",
+    "build/base18/src/rtl/count_bank.sv",
+    "build/base18/src/rtl/refcount.sv",
+    "build/base18/src/rtl/apb_bridge.sv",
+    "build/base18/src/rtl/apb_regs.sv",
+    "build/base18/src/rtl/perham_repl.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,7 +26,7 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "perham_repl_tb",
-    "files": ["models/fakeram_256x64.sv", "models/fakeram_256x128.sv", "tb/repl_model_pkg.sv", "tb/perham_repl_tb.sv"],
+    "files": ["build/base18/src/models/fakeram_256x64.sv", "build/base18/src/models/fakeram_256x128.sv", "build/base18/src/tb/repl_model_pkg.sv", "build/base18/src/tb/perham_repl_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -47,7 +47,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/repl_model_pkg.sv",
+  "model": "build/base18/src/tb/repl_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -32,7 +32,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "defines": {"REPL_TOP": "perham_repl_b8", "REPL_COUNT_BANKS": "8", "REPL_BANK_QUEUE": "10", "REPL_WALK_SLOTS": "3"},
+    "defines": {"REPL_TOP": "perham_repl_b8", "REPL_COUNT_BANKS": "8", "REPL_BANK_QUEUE": "12", "REPL_WALK_SLOTS": "3"},
     "plusargs": [
       "+test=workload",
       "+test=stress",

@@ -1,11 +1,12 @@
 # included ahead of the main targets, so the default goal is kept
 b8_default_goal := $(.DEFAULT_GOAL)
 
-# sources of the derivative perham_repl_b8: the sources of release 1.2.1 with eight count banks
+# sources of the derivative perham_repl_b8: the sources of release 1.2.1 with eight count banks, and
+# release 1.8's mend of the first copy's wait and the deeper bank queues (b8/rate.patch)
 B8_DIR ?= build/b8
 # the sources stand in one place, which the design file names
 B8_SRC = build/b8/src
-B8_PATCHES = eco/rtl.patch eco/tb.patch eco/free_output_tb.patch b8/rtl.patch b8/tb.patch
+B8_PATCHES = eco/rtl.patch eco/tb.patch eco/free_output_tb.patch b8/rtl.patch b8/rate.patch b8/tb.patch
 B8_MODULES = $(wildcard b8/rtl/*.sv)
 B8_RTL_FILES = $(sort $(wildcard $(B8_SRC)/rtl/*.sv))
 
@@ -22,6 +23,7 @@ $(B8_SRC)/.patched: $(B8_PATCHES) $(B8_MODULES) $(wildcard rtl/*.sv tb/*.sv mode
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < eco/tb.patch
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < eco/free_output_tb.patch
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < b8/rtl.patch
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < b8/rate.patch
 	patch -s -p1 -F0 --no-backup-if-mismatch -d $(B8_SRC) < b8/tb.patch
 	mv $(B8_SRC)/rtl/perham_repl.sv $(B8_SRC)/rtl/perham_repl_b8.sv
 	cp $(B8_MODULES) $(B8_SRC)/rtl/

@@ -1,10 +1,16 @@
 include = "signoff/perham_repl.limits.toml"
 design = "design.json"
 
+# release 1.8: release 1.6's RTL with a walk's first copy held for exactly its own set, laid out anew
 [files]
-synth = "build/flow/synth/perham_repl.v"
-def = "build/flow/final/perham_repl.def"
-gds = "build/flow/final/perham_repl.gds"
+synth = "build/base18/synth/perham_repl.v"
+def = "build/base18/final/perham_repl.def"
+gds = "build/base18/final/perham_repl.gds"
+
+# release 1.2's final DEF, whose ports, pins and outline the new layout keeps
+[frozen]
+start = "build/flow/final/perham_repl.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -23,10 +29,22 @@ name = "fakeram_256x128"
 [power]
 workload = "test=workload"
 
-# the project's own target for release 1.1: the hold repair on the scan paths recovers area
+# the project's own target: the cell area of release 1.1
 [[goal]]
 figure = "cell_area_um2"
 max = 8800
+
+# the freed-pointer output stage without its bypass term must fail the latency run's burst case
+[[fault]]
+name = "take_bypass_held"
+patch = "tests/faults/base18_take_bypass_held.patch"
+fails = "bench"
+
+# a first copy that no longer waits for its set must fail the bench
+[[fault]]
+name = "first_copy_before_set"
+patch = "tests/faults/base18_first_copy_before_set.patch"
+fails = "bench"
 
 # resets and the APB request handshake
 

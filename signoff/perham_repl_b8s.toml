@@ -47,6 +47,12 @@ max = 9900
 figure = "power_mw"
 max = 40.0
 
+# a first copy that no longer waits for its set must fail the bench
+[[fault]]
+name = "first_copy_before_set"
+patch = "tests/faults/b8s_first_copy_before_set.patch"
+fails = "bench"
+
 # resets and the APB request handshake
 
 [[crossing]]
