@@ -13,9 +13,14 @@ CI_MODES ?= func constraints/func.sdc shift constraints/shift.sdc
 # flow settings beside flow/config.mk, for the bad cases
 CI_FLOW_SETTINGS ?=
 
-CI_STEPS = ci-place ci-gate equiv-placed ci-early ci-floorplan
-CI_B8_STEPS = ci-b8-signoff ci-b8-1g-signoff sim-b8-gate-miss sim-b8-bench-bad ci-b8-place ci-b8-gate ci-b8-floorplan
-CI_B8S_STEPS = ci-b8s-signoff ci-b8s-netlist ci-b8s-floorplan ci-floorplan-outline
+# three groups side by side, each in its own build folders: release 1.8 of the base, the
+# derivative (with the second footprint's netlist comparison, which reads the derivative's
+# synthesis), and the second footprint
+CI_STEPS = ci-signoff ci-place ci-gate ci-equiv ci-early ci-floorplan ci-floorplan-outline
+CI_B8_STEPS = ci-b8-signoff ci-b8-1g-signoff sim-b8-gate-miss sim-b8-bench-bad ci-b8-place ci-b8-gate ci-b8-equiv \
+	ci-b8-early ci-b8-floorplan ci-b8s-netlist
+CI_B8S_STEPS = ci-b8s-signoff ci-b8s-floorplan ci-b8s-equiv ci-b8s-early
+CI_LOGS ?= build/ci-logs
 
 # the derivative in a build folder of its own
 CI_B8_BUILD ?= build/ci-b8
@@ -24,8 +29,8 @@ CI_B8_SIGNOFF ?= build/signoff-ci-b8
 CI_B8_1G_SIGNOFF ?= build/signoff-ci-b8-1g
 CI_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: test ci-flow ci-signoff ci-eco2-signoff ci-place ci-gate ci-early ci-floorplan test-ci-checks ci-b8-signoff ci-b8-place \
-	ci-b8-gate ci-b8-floorplan ci-b8-1g-signoff
+.PHONY: test ci-flow ci-signoff ci-place ci-gate ci-equiv ci-early ci-floorplan test-ci-checks ci-b8-signoff ci-b8-place \
+	ci-b8-gate ci-b8-equiv ci-b8-early ci-b8-floorplan ci-b8-1g-signoff
 
 # every step runs, also after a failed one, and the count closes the output
 ci_run_steps = passed=0; failed=0; \
@@ -38,24 +43,42 @@ ci_run_steps = passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The groups' outputs follow one another once all have ended, and the count of every step closes
+# the output.
 test:
-	@$(call ci_run_steps,ci-signoff ci-eco2-signoff $(CI_STEPS) $(CI_B8_STEPS) $(CI_B8S_STEPS))
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(CI_MAKE) base18-sources b8-sources b8s-sources
+	@for group in base b8 b8s; do \
+		case $$group in base) steps="$(CI_STEPS)";; b8) steps="$(CI_B8_STEPS)";; b8s) steps="$(CI_B8S_STEPS)";; esac; \
+		( $(call ci_run_steps,$$steps) ) > $(CI_LOGS)/$$group.log 2>&1 & \
+	done; wait; \
+	passed=0; failed=0; \
+	for group in base b8 b8s; do \
+		echo "==== group $$group"; grep -Ev '^[0-9]+ passed, [0-9]+ failed$$' $(CI_LOGS)/$$group.log; \
+		count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CI_LOGS)/$$group.log | tail -n 1); \
+		if [ -z "$$count" ]; then count="0 passed, 1 failed"; fi; \
+		passed=$$((passed + $$(echo $$count | cut -d' ' -f1))); failed=$$((failed + $$(echo $$count | cut -d' ' -f3))); \
+	done; \
+	echo "steps by group:"; grep -h '^step ' $(CI_LOGS)/*.log; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-flow:
 	@$(call ci_run_steps,$(CI_STEPS))
 
+# release 1.8's sources, design file and bench, with coverage and mutants
 ci-signoff:
+	$(CI_MAKE) base18-sources
 	signoff run signoff/perham_repl.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)
 
-# release 1.6's sources, design file and bench, whose latency run holds the burst case
-CI_ECO2_SIGNOFF ?= build/signoff-ci-eco2
-ci-eco2-signoff:
-	$(CI_MAKE) eco2-sources
-	signoff run signoff/perham_repl_eco2.toml --only lock,design,bench --out $(CI_ECO2_SIGNOFF)
-
-# synthesis, floorplan and placement, without the clock tree
+# synthesis, floorplan and placement of release 1.8, without the clock tree
 ci-place:
-	$(CI_MAKE) BUILD_DIR=$(CI_BUILD) NUM_CORES=$(NUM_CORES) $(CI_FLOW_SETTINGS) place
+	$(CI_MAKE) base18-place BASE18_DIR=$(CI_BUILD) NUM_CORES=$(NUM_CORES) $(CI_FLOW_SETTINGS)
+
+# the placed netlist against release 1.8's RTL
+ci-equiv:
+	$(CI_MAKE) equiv-placed $(BASE18_VARIABLES) EQ_FLOW=$(CI_BUILD) EQ_DIR=build/eq-placed \
+		RTL_FILES="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 
 # constraints, cells, macros and supplies of the placed design, which also gets its DEF and netlist
 ci-gate:
@@ -70,7 +93,7 @@ ci-early:
 	signoff run signoff/perham_repl.toml --early $(CI_RESULTS)/$(CI_PLACED_STAGE).def --out $(CI_EARLY)
 
 ci-floorplan:
-	$(CI_MAKE) BUILD_DIR=$(CI_BUILD) NUM_CORES=$(NUM_CORES) $(CI_FLOW_SETTINGS) check
+	$(CI_MAKE) base18-check BASE18_DIR=$(CI_BUILD) NUM_CORES=$(NUM_CORES) $(CI_FLOW_SETTINGS)
 
 # the derivative's bench, its flow through placement, the gate and the floorplan check
 ci-b8-signoff:
@@ -95,22 +118,44 @@ ci-b8-gate:
 ci-b8-floorplan:
 	$(CI_MAKE) b8-check B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
 
+# the derivative's placed netlist against its RTL, and the early sign-off of its placement
+CI_B8_EARLY ?= build/signoff-early-b8
+ci-b8-equiv:
+	$(CI_MAKE) equiv-placed $(B8_VARIABLES) EQ_FLOW=$(CI_B8_BUILD) EQ_DIR=build/eq-placed-b8 \
+		RTL_FILES="$$(ls $(B8_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+
+ci-b8-early:
+	signoff run signoff/perham_repl_b8.toml --early $(CI_B8_RESULTS)/$(CI_PLACED_STAGE).def --out $(CI_B8_EARLY)
+
 # the derivative's second footprint: its configuration and design file, its synthesized netlist
 # against the derivative's (which ci-b8-place synthesizes) and that comparison on a changed gate, and
 # its flow through placement with the floorplan check on its own figures
+# The comparison synthesizes the footprint in a folder of its own, so that it never meets the
+# footprint's flow, which runs beside it.
 CI_B8S_BUILD ?= build/ci-b8s
+CI_B8S_NETLIST_BUILD ?= build/ci-b8s-netlist
 CI_B8S_SIGNOFF ?= build/signoff-ci-b8s
-.PHONY: ci-b8s-signoff ci-b8s-netlist ci-b8s-floorplan ci-floorplan-outline
+.PHONY: ci-b8s-signoff ci-b8s-netlist ci-b8s-floorplan ci-floorplan-outline ci-b8s-equiv ci-b8s-early
 ci-b8s-signoff:
 	$(CI_MAKE) b8s-sources
 	signoff run signoff/perham_repl_b8s.toml --only lock,design --out $(CI_B8S_SIGNOFF)
 
 ci-b8s-netlist:
-	$(CI_MAKE) b8s-check-netlist B8_DIR=$(CI_B8_BUILD) B8S_DIR=$(CI_B8S_BUILD) NUM_CORES=$(NUM_CORES)
-	$(CI_MAKE) b8s-test-netlist B8_DIR=$(CI_B8_BUILD) B8S_DIR=$(CI_B8S_BUILD) NUM_CORES=$(NUM_CORES)
+	$(CI_MAKE) b8s-check-netlist B8_DIR=$(CI_B8_BUILD) B8S_DIR=$(CI_B8S_NETLIST_BUILD) NUM_CORES=$(NUM_CORES)
+	$(CI_MAKE) b8s-test-netlist B8_DIR=$(CI_B8_BUILD) B8S_DIR=$(CI_B8S_NETLIST_BUILD) NUM_CORES=$(NUM_CORES)
 
 ci-b8s-floorplan:
 	$(CI_MAKE) b8s-check B8S_DIR=$(CI_B8S_BUILD) NUM_CORES=$(NUM_CORES)
+
+# the footprint's placed netlist against its RTL, and the early sign-off of its placement
+CI_B8S_RESULTS = $(CI_B8S_BUILD)/layout/results/asap7/perham_repl_b8s/base
+CI_B8S_EARLY ?= build/signoff-early-b8s
+ci-b8s-equiv:
+	$(CI_MAKE) equiv-placed $(B8S_VARIABLES) EQ_FLOW=$(CI_B8S_BUILD) EQ_DIR=build/eq-placed-b8s \
+		RTL_FILES="$$(ls $(B8S_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+
+ci-b8s-early:
+	signoff run signoff/perham_repl_b8s.toml --early $(CI_B8S_RESULTS)/$(CI_PLACED_STAGE).def --out $(CI_B8S_EARLY)
 
 # the floorplan check on the base's placed design with its outline report set to the second
 # footprint's outline, which it must fail: each block keeps its own figures

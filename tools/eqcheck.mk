@@ -5,8 +5,8 @@ EQUIV_TOOL := $(shell command -v eqcheck)
 
 # the flow run whose placed netlist is proved, by default the one of CI
 EQ_FLOW ?= $(CI_BUILD)
-EQ_NETLIST ?= $(EQ_FLOW)/layout/results/asap7/perham_repl/base/3_place.v
-EQ_SYNTH_NETLIST ?= $(EQ_FLOW)/synth/perham_repl.v
+EQ_NETLIST ?= $(EQ_FLOW)/layout/results/asap7/$(DESIGN_TOP)/base/3_place.v
+EQ_SYNTH_NETLIST ?= $(EQ_FLOW)/synth/$(DESIGN_TOP).v
 EQ_DIR ?= build/eq-placed
 EQ_LIBS = $(call corner_libs,SS,$(EQ_SYNTH_NETLIST))
 EQ_CLOCKS = core_clk apb_clk
@@ -37,7 +37,7 @@ equiv-placed:
 	cmp -s $$work/synth/perham_repl.v $(EQ_SYNTH_NETLIST) \
 		|| { echo "EQUIV FAIL the stages belong to another netlist than $(EQ_SYNTH_NETLIST)"; exit 1; }; \
 	\
-	$(SYNTHESIS_TOOL) ref --top perham_repl $(addprefix --lib ,$(EQ_LIBS)) \
+	$(SYNTHESIS_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) \
 		$(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --findings $$work/reference_findings.txt \
 		-o $$work/in/reference.v $(RTL_FILES) > $$work/reference.log 2>&1 \
 		|| { tail -n 5 $$work/reference.log; echo "EQUIV FAIL reference"; exit 1; }; \
@@ -50,8 +50,8 @@ equiv-placed:
 		echo "input_paths:"; \
 		echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 		echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
-		echo "verilog_design1_top: 'perham_repl'"; \
-		echo "verilog_design2_top: 'perham_repl'"; \
+		echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+		echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 		echo "liberty_files: $(call eq_list,$(EQ_LIBS))"; \
 		echo "mode: replace"; \
 		echo "golden_x: $$golden_x"; \

@@ -59,63 +59,6 @@ final_command = $(LAYOUT_MAKE) do-finish do-gds \
 	&& cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_TOP).v \
 	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN_TOP).sdc
 
-# metal-only change of release 1.2.1 on the final release 1.2 layout, as a variant of its own
-# The change starts from the final database and writes the variant's fill stage, which the final
-# report and the GDS merge then take as for any layout.
-ECO1_VARIANT = eco1
-ECO1_RESULTS = $(LAYOUT_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO1_VARIANT)
-ECO1_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(ECO1_VARIANT)
-ECO1_LOGS = $(LAYOUT_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO1_VARIANT)
-BASE_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/base
-ECO1_FINAL_DIR = $(ECO_BUILD)/final
-eco1_command = rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
-	&& mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) \
-	&& cp $(LAYOUT_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_base.odb \
-	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_base.sdc \
-	&& cp $(LAYOUT_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_0_base.spef \
-	&& cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc \
-	&& cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc \
-	&& cp $(BASE_REPORTS)/spares_plan.txt $(ECO1_REPORTS)/spares_plan.txt \
-	&& $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/error_counters.tcl \
-		RUN_LOG_NAME_STEM=6_0_error_counters > $(LAYOUT_WORK)/eco1.log 2>&1 \
-	&& test -s $(ECO1_RESULTS)/6_1_fill.odb \
-	&& $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO1_VARIANT) do-6_final.sdc do-6_report do-gds \
-	&& mkdir -p $(ECO1_FINAL_DIR) \
-	&& cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL_DIR)/perham_repl.def \
-	&& cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_DIR)/perham_repl.gds \
-	&& cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL_DIR)/perham_repl.v \
-	&& cp $(ECO1_RESULTS)/6_final.sdc $(ECO1_FINAL_DIR)/perham_repl.sdc
-
-# metal-only change of release 1.6 on the final release 1.2.1 layout, as a variant of its own
-# The plan is made from release 1.2.1's final netlist; the change runs with the typical corner
-# beside the flow's two, so that its report gives the slacks at SS, TT and FF.
-ECO2_VARIANT = eco2
-ECO2_RESULTS = $(LAYOUT_WORK)/results/asap7/$(DESIGN_TOP)/$(ECO2_VARIANT)
-ECO2_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(DESIGN_TOP)/$(ECO2_VARIANT)
-ECO2_LOGS = $(LAYOUT_WORK)/logs/asap7/$(DESIGN_TOP)/$(ECO2_VARIANT)
-ECO2_FINAL_DIR = $(ECO2_BUILD)/final
-ECO2_PLAN = $(ECO2_BUILD)/plan/plan.txt
-eco2_command = rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS) $(dir $(ECO2_PLAN)) \
-	&& mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS) $(dir $(ECO2_PLAN)) \
-	&& cp $(ECO1_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_base.odb \
-	&& cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_0_base.sdc \
-	&& cp $(ECO1_RESULTS)/6_final.spef $(ECO2_RESULTS)/6_0_base.spef \
-	&& cp $(ECO1_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc \
-	&& cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc \
-	&& cp $(BASE_REPORTS)/spares_plan.txt $(ECO2_REPORTS)/spares_plan.txt \
-	&& python3 eco/free_output_plan.py $(ECO1_RESULTS)/6_final.v $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO2_PLAN) \
-		> $(dir $(ECO2_PLAN))/plan.log 2>&1 \
-	&& ECO_PLAN=$(abspath $(ECO2_PLAN)) $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO2_VARIANT) \
-		CORNERS="slow typical fast" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-		run RUN_SCRIPT=$(CURDIR)/eco/free_output.tcl RUN_LOG_NAME_STEM=6_0_free_output > $(LAYOUT_WORK)/eco2.log 2>&1 \
-	&& test -s $(ECO2_RESULTS)/6_1_fill.odb \
-	&& $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO2_VARIANT) do-6_final.sdc do-6_report do-gds \
-	&& mkdir -p $(ECO2_FINAL_DIR) \
-	&& cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL_DIR)/perham_repl.def \
-	&& cp $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL_DIR)/perham_repl.gds \
-	&& cp $(ECO2_RESULTS)/6_final.v $(ECO2_FINAL_DIR)/perham_repl.v \
-	&& cp $(ECO2_RESULTS)/6_final.sdc $(ECO2_FINAL_DIR)/perham_repl.sdc
-
 # DEF for pictures and checks; openroad cannot read the layout tool's database
 def_command = $(LAYOUT_TOOL) -exit -no_init flow/write_def.tcl
 picture_command = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init flow/picture.tcl

@@ -6,8 +6,6 @@
 # make sim-b8-poppy-random runs its both_reset from a random state, make sim-b8-occupancy prints the
 # derivative's bank queue histograms over the stress run, and make sim-b8-gate-miss shows the
 # wrapper assertion failing on a list enable that misses the first read of a walk
-# make sim-free-burst runs the latency case's freed-pointer burst on releases 1.2, 1.2.1 and 1.6, and
-# make sim-eco2-latency runs the latency case on release 1.6's RTL at SIM_PERIOD
 
 SIM_BUILD ?= build/tb
 SIM_TOP ?= perham_repl_tb
@@ -98,7 +96,7 @@ sim-two-state-async-set:
 
 # the derivative, from the sources that b8-sources makes
 SIM_B8_SRC ?= build/b8/src
-SIM_B8_DEFINES = REPL_TOP=perham_repl_b8 REPL_COUNT_BANKS=8 REPL_BANK_QUEUE=10 REPL_WALK_SLOTS=3
+SIM_B8_DEFINES = REPL_TOP=perham_repl_b8 REPL_COUNT_BANKS=8 REPL_BANK_QUEUE=12 REPL_WALK_SLOTS=3
 sim_b8_variables = SIM_BUILD=$(2) SIM_DEFINES="$(SIM_B8_DEFINES)" \
 	SIM_TB="$(1)/tb/repl_model_pkg.sv $(1)/tb/perham_repl_tb.sv" \
 	SIM_RTL="$(1)/rtl/*.sv $(1)/models/*.sv"
@@ -145,12 +143,10 @@ sim-b8-gate-miss: b8-sources
 	esac
 
 # Every bench case at several core periods, under the simulator, side by side (make bench-periods):
-# the derivative's (both footprints) and release 1.6's RTL, synthesized and final netlists at each
-# of BENCH_PERIODS, and the base's and release 1.2.1's RTL and netlists at BENCH_BASE_PERIODS. The
-# sign-off runs the bench at its design file's period only. The netlists are the built ones; the kit's models name
+# the RTL, synthesized and final netlists of release 1.8 and of the derivative's two footprints at
+# each of BENCH_PERIODS. The sign-off runs the bench at its design file's period only. The netlists are the built ones; the kit's models name
 # only RVT cells, so each netlist is simulated as RVT. make sim-b8-idle-gates runs the idle_gates case alone.
 BENCH_PERIODS ?= 1.1198 1.000 0.998 1.002 1.25
-BENCH_BASE_PERIODS ?= 1.1198
 BENCH_CASES = workload stress line_rate latency credit lists backpressure preempt core_reset apb_reset registers both_reset
 BENCH_ECO_CASES = $(BENCH_CASES) clear_event clear_reset
 BENCH_B8_CASES = $(BENCH_ECO_CASES) idle_gates
@@ -159,11 +155,8 @@ BENCH_JOBS ?= 12
 BENCH_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_B8_OPTIONS = $(addprefix +define+,$(SIM_B8_DEFINES))
 BENCH_B8_BENCH = $(SIM_B8_SRC)/tb/repl_model_pkg.sv $(SIM_B8_SRC)/tb/perham_repl_tb.sv tb/sram_clock_monitor.sv
-BENCH_ECO_BENCH = build/eco/src/tb/repl_model_pkg.sv build/eco/src/tb/perham_repl_tb.sv
-BENCH_BASE_BENCH = tb/repl_model_pkg.sv tb/perham_repl_tb.sv
-SIM_ECO_SRC ?= build/eco/src
-SIM_ECO2_SRC ?= build/eco2/src
-BENCH_ECO2_BENCH = $(SIM_ECO2_SRC)/tb/repl_model_pkg.sv $(SIM_ECO2_SRC)/tb/perham_repl_tb.sv
+SIM_BASE18_SRC ?= build/base18/src
+BENCH_BASE18_BENCH = $(SIM_BASE18_SRC)/tb/repl_model_pkg.sv $(SIM_BASE18_SRC)/tb/perham_repl_tb.sv
 
 # file lists: LIST DIR, NAME, then the bench, and the RTL or a netlist
 bench_rtl_list = realpath $(3) $(4) $(SIM_KIT_CELLS) > $(1)/$(2).f
@@ -174,7 +167,7 @@ bench_plan = for period in $(2); do for run in $(3); do echo "$(1) $$period $$ru
 
 BENCH_LISTS = $(BENCH_RUNS_DIR)/lists
 .PHONY: bench-periods sim-b8-idle-gates
-bench-periods: b8-sources b8s-sources eco-sources eco2-sources
+bench-periods: b8-sources b8s-sources base18-sources
 	@rm -rf $(BENCH_RUNS_DIR) && mkdir -p $(BENCH_LISTS)
 	@$(call bench_rtl_list,$(BENCH_LISTS),b8_rtl,$(BENCH_B8_BENCH),$(SIM_B8_SRC)/rtl/*.sv $(SIM_B8_SRC)/models/*.sv)
 	@$(call bench_netlist_list,$(BENCH_LISTS),b8_synth,$(BENCH_B8_BENCH),build/b8/synth/perham_repl_b8.v)
@@ -182,30 +175,18 @@ bench-periods: b8-sources b8s-sources eco-sources eco2-sources
 	@$(call bench_rtl_list,$(BENCH_LISTS),b8s_rtl,$(BENCH_B8S_BENCH),$(SIM_B8S_SRC)/rtl/*.sv $(SIM_B8S_SRC)/models/*.sv)
 	@$(call bench_netlist_list,$(BENCH_LISTS),b8s_synth,$(BENCH_B8S_BENCH),build/b8s/synth/perham_repl_b8s.v)
 	@$(call bench_netlist_list,$(BENCH_LISTS),b8s_final,$(BENCH_B8S_BENCH),build/b8s/final/perham_repl_b8s.v)
-	@$(call bench_rtl_list,$(BENCH_LISTS),base_rtl,$(BENCH_BASE_BENCH),rtl/*.sv models/*.sv)
-	@$(call bench_netlist_list,$(BENCH_LISTS),base_synth,$(BENCH_BASE_BENCH),build/flow/synth/perham_repl.v)
-	@$(call bench_netlist_list,$(BENCH_LISTS),base_final,$(BENCH_BASE_BENCH),build/flow/final/perham_repl.v)
-	@$(call bench_rtl_list,$(BENCH_LISTS),eco_rtl,$(BENCH_ECO_BENCH),build/eco/src/rtl/*.sv models/*.sv)
-	@$(call bench_netlist_list,$(BENCH_LISTS),eco_synth,$(BENCH_ECO_BENCH),build/eco/synth/perham_repl.v)
-	@$(call bench_netlist_list,$(BENCH_LISTS),eco_final,$(BENCH_ECO_BENCH),build/eco/final/perham_repl.v)
-	@$(call bench_rtl_list,$(BENCH_LISTS),eco2_rtl,$(BENCH_ECO2_BENCH),$(SIM_ECO2_SRC)/rtl/*.sv models/*.sv)
-	@$(call bench_netlist_list,$(BENCH_LISTS),eco2_synth,$(BENCH_ECO2_BENCH),build/eco2/synth/perham_repl.v)
-	@$(call bench_netlist_list,$(BENCH_LISTS),eco2_final,$(BENCH_ECO2_BENCH),build/eco2/final/perham_repl.v)
+	@$(call bench_rtl_list,$(BENCH_LISTS),base18_rtl,$(BENCH_BASE18_BENCH),$(SIM_BASE18_SRC)/rtl/*.sv models/*.sv)
+	@$(call bench_netlist_list,$(BENCH_LISTS),base18_synth,$(BENCH_BASE18_BENCH),build/base18/synth/perham_repl.v)
+	@$(call bench_netlist_list,$(BENCH_LISTS),base18_final,$(BENCH_BASE18_BENCH),build/base18/final/perham_repl.v)
 	@{ $(call bench_plan,b8_rtl,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS)); \
 	   $(call bench_plan,b8_synth,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS) -nospecify); \
 	   $(call bench_plan,b8_final,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8_OPTIONS) -nospecify); \
 	   $(call bench_plan,b8s_rtl,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8S_OPTIONS)); \
 	   $(call bench_plan,b8s_synth,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8S_OPTIONS) -nospecify); \
 	   $(call bench_plan,b8s_final,$(BENCH_PERIODS),$(BENCH_B8_CASES),$(BENCH_B8S_OPTIONS) -nospecify); \
-	   $(call bench_plan,base_rtl,$(BENCH_BASE_PERIODS),$(BENCH_CASES),); \
-	   $(call bench_plan,base_synth,$(BENCH_BASE_PERIODS),$(BENCH_CASES),-nospecify); \
-	   $(call bench_plan,base_final,$(BENCH_BASE_PERIODS),$(BENCH_CASES),-nospecify); \
-	   $(call bench_plan,eco_rtl,$(BENCH_BASE_PERIODS),$(BENCH_ECO_CASES),); \
-	   $(call bench_plan,eco_synth,$(BENCH_BASE_PERIODS),$(BENCH_ECO_CASES),-nospecify); \
-	   $(call bench_plan,eco_final,$(BENCH_BASE_PERIODS),$(BENCH_ECO_CASES),-nospecify); \
-	   $(call bench_plan,eco2_rtl,$(BENCH_PERIODS),$(BENCH_ECO_CASES),); \
-	   $(call bench_plan,eco2_synth,$(BENCH_PERIODS),$(BENCH_ECO_CASES),-nospecify); \
-	   $(call bench_plan,eco2_final,$(BENCH_PERIODS),$(BENCH_ECO_CASES),-nospecify); } | \
+	   $(call bench_plan,base18_rtl,$(BENCH_PERIODS),$(BENCH_ECO_CASES),); \
+	   $(call bench_plan,base18_synth,$(BENCH_PERIODS),$(BENCH_ECO_CASES),-nospecify); \
+	   $(call bench_plan,base18_final,$(BENCH_PERIODS),$(BENCH_ECO_CASES),-nospecify); } | \
 	  tools/bench_runs.sh $(BENCH_RUNS_DIR) $(BENCH_JOBS)
 
 # The derivative's SRAM clock gates with the block idle, on its RTL and both netlists: twelve
@@ -261,79 +242,3 @@ sim-b8-bench-bad: b8-sources
 	done < tests/bench_bad_cases.txt; \
 	if [ $$count -eq 0 ]; then echo "sim-b8-bench-bad: no case"; status=1; fi; \
 	exit $$status
-
-# The freed-pointer burst of the latency case with release 1.6's bench at FREE_BURST_PERIOD, on the
-# RTL and both netlists of releases 1.2, 1.2.1 and 1.6. The output stage of 1.2 and 1.2.1 leaves the
-# register empty for a cycle in a burst, so their runs must fail, the first failure being the burst's
-# and every failure the case's own. Release 1.6's runs must pass. A netlist that is not built fails
-# its run.
-FREE_BURST_DIR = build/free-burst
-FREE_BURST_LISTS = $(FREE_BURST_DIR)/lists
-FREE_BURST_PERIOD ?= 1.1198
-FREE_BURST_JOBS ?= 8
-FREE_BURST_NETLISTS = base_synth=build/flow/synth/perham_repl.v base_final=build/flow/final/perham_repl.v \
-	eco_synth=build/eco/synth/perham_repl.v eco_final=build/eco/final/perham_repl.v \
-	eco2_synth=build/eco2/synth/perham_repl.v eco2_final=build/eco2/final/perham_repl.v
-FREE_BURST_FIRST = ^BENCH FAIL latency cycle [0-9]+ \([0-9]+\): free burst in bank [0-9]+: pointer [0-9]+ at the port
-FREE_BURST_OWN = ^BENCH FAIL latency cycle [0-9]+ \([0-9]+\): free (burst|pattern|reset) in bank [0-9]+:
-
-.PHONY: sim-free-burst sim-eco2-latency
-sim-free-burst: eco-sources eco2-sources
-	@rm -rf $(FREE_BURST_DIR) && mkdir -p $(FREE_BURST_LISTS)
-	@$(call bench_rtl_list,$(FREE_BURST_LISTS),base_rtl,$(BENCH_ECO2_BENCH),rtl/*.sv models/*.sv)
-	@$(call bench_rtl_list,$(FREE_BURST_LISTS),eco_rtl,$(BENCH_ECO2_BENCH),$(SIM_ECO_SRC)/rtl/*.sv models/*.sv)
-	@$(call bench_rtl_list,$(FREE_BURST_LISTS),eco2_rtl,$(BENCH_ECO2_BENCH),$(SIM_ECO2_SRC)/rtl/*.sv models/*.sv)
-	@for entry in $(FREE_BURST_NETLISTS); do \
-	  label=$${entry%%=*}; netlist=$${entry#*=}; \
-	  if [ -f $$netlist ]; then $(call bench_netlist_list,$(FREE_BURST_LISTS),$${label},$(BENCH_ECO2_BENCH),$$netlist) || exit 1; fi; \
-	done
-	@for label in base_rtl base_synth base_final eco_rtl eco_synth eco_final eco2_rtl eco2_synth eco2_final; do \
-	  options=; case $$label in *_rtl) ;; *) options=-nospecify;; esac; \
-	  if [ -f $(FREE_BURST_LISTS)/$$label.f ]; then \
-	    echo "$$label $(FREE_BURST_PERIOD) latency $(FREE_BURST_LISTS)/$$label.f $$options"; fi; \
-	done | tools/bench_runs.sh $(FREE_BURST_DIR) $(FREE_BURST_JOBS) > $(FREE_BURST_DIR)/runs.txt; \
-	status=0; count=0; good=0; \
-	for label in base_rtl base_synth base_final eco_rtl eco_synth eco_final eco2_rtl eco2_synth eco2_final; do \
-	  count=$$((count + 1)); \
-	  case $$label in eco2_*) expected=pass;; *) expected=fail;; esac; \
-	  if [ ! -f $(FREE_BURST_LISTS)/$$label.f ]; then \
-	    netlist=$$(for entry in $(FREE_BURST_NETLISTS); do case $$entry in $$label=*) echo $${entry#*=};; esac; done); \
-	    printf '%-10s %-7s no netlist, %s does not exist  FAIL\n' $$label $(FREE_BURST_PERIOD) $$netlist; \
-	    status=1; continue; \
-	  fi; \
-	  log=$(FREE_BURST_DIR)/$$label/$(FREE_BURST_PERIOD)/latency.log; \
-	  figure=$$(sed -n 's/^FIGURE free_burst_latency_cycles //p' $$log); \
-	  outcome=$$(awk -v label=$$label '$$2 == label {print $$1}' $(FREE_BURST_DIR)/results.txt); \
-	  others=$$(grep '^BENCH FAIL latency cycle' $$log | grep -Evc '$(FREE_BURST_OWN)'); \
-	  if [ $$expected = pass ] && [ "$$outcome" = pass ]; then verdict=PASS; reason="passes"; \
-	  elif [ $$expected = pass ]; then verdict=FAIL; reason="fails, must pass: $$(grep -m1 '^BENCH FAIL' $$log | cut -c1-160)"; \
-	  elif [ "$$outcome" = pass ]; then verdict=FAIL; reason="passes, must fail"; \
-	  elif ! grep -m1 '^BENCH FAIL latency cycle' $$log | grep -Eq '$(FREE_BURST_FIRST)'; then \
-	    verdict=FAIL; reason="fails first otherwise: $$(grep -m1 '^BENCH FAIL' $$log | cut -c1-160)"; \
-	  elif [ $$others -ne 0 ]; then verdict=FAIL; reason="fails, also $$others times outside the case, see $$log"; \
-	  else verdict=PASS; reason="fails with the burst's message"; fi; \
-	  printf '%-10s %-7s burst %s cycles, %s  %s\n' $$label $(FREE_BURST_PERIOD) "$${figure:-no}" "$$reason" $$verdict; \
-	  if [ $$verdict = PASS ]; then good=$$((good + 1)); else status=1; fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "SIM FREE BURST PASS: $$good of $$count runs as required"; \
-	else echo "SIM FREE BURST FAIL: $$good of $$count runs as required"; fi; \
-	exit $$status
-
-# The latency case on release 1.6's RTL as make eco2-sources left it in build/eco2/src, at
-# SIM_PERIOD. The target never writes those sources, so that a fault patch applied there stays in
-# place. The last line gives the verdict and, on a failure, the bench's first failure message.
-ECO2_LATENCY_DIR = build/tb-eco2-latency
-sim-eco2-latency:
-	@if [ ! -f $(SIM_ECO2_SRC)/.patched ]; then echo "SIM ECO2 LATENCY FAIL: no sources, run make eco2-sources"; exit 1; fi
-	@rm -rf $(ECO2_LATENCY_DIR) && mkdir -p $(ECO2_LATENCY_DIR)/lists
-	@$(call bench_rtl_list,$(ECO2_LATENCY_DIR)/lists,eco2_rtl,$(BENCH_ECO2_BENCH),$(SIM_ECO2_SRC)/rtl/*.sv models/*.sv)
-	@echo "eco2_rtl $(SIM_PERIOD) latency $(ECO2_LATENCY_DIR)/lists/eco2_rtl.f" | \
-	  tools/bench_runs.sh $(ECO2_LATENCY_DIR) 1 > $(ECO2_LATENCY_DIR)/runs.txt; \
-	log=$(ECO2_LATENCY_DIR)/eco2_rtl/$(SIM_PERIOD)/latency.log; \
-	head -n 1 $(ECO2_LATENCY_DIR)/runs.txt; \
-	echo "burst $$(sed -n 's/^FIGURE free_burst_latency_cycles //p' $$log) cycles"; \
-	if grep -q '^pass ' $(ECO2_LATENCY_DIR)/results.txt; then echo "SIM ECO2 LATENCY PASS"; \
-	else \
-	  first=$$(grep -m1 '^BENCH FAIL' $$log | sed -E 's/^BENCH FAIL latency cycle [0-9]+ \([0-9]+\): //'); \
-	  echo "SIM ECO2 LATENCY FAIL: $${first:-see $$log}"; exit 1; \
-	fi
