@@ -43,14 +43,15 @@ set apb_outside [at_mean_arrival apb_clk]
 
 # scan enable
 # scan_en is left free, so that its tree to every scan mux and clock gate test enable is timed
-# against both clocks within the port budget. The tester drives it as one level, so each clock's
-# registers take it against their own clock and the pairs across the clocks are false.
+# against both clocks within the port budget, for setup and hold in each clock's own domain. The
+# tester holds it as one level through a shift, so its paths into either domain are bounded by one
+# shift period from the port, ahead of the one core period that bounds the functional crossings.
 set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_outside -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks apb_clk]
 
 # scan chains, seven on core_clk and the last on apb_clk
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
