@@ -82,18 +82,31 @@ SIGNOFF_OUT ?= build/signoff/perham_repl
 OWN_CHECKS = check-rules check-insertion check-slvt check-scan check-xprop check-views check-spares
 BASE18_CHECK_VARIABLES = $(BASE18_VARIABLES) SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	XPROP_RTL="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-base_signoff_run = signoff run signoff/perham_repl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+base_own_checks = for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(BASE18_CHECK_VARIABLES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory base18-check || status=1;
+
+# The sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_CORES cores each, which
+# the machine's memory allows. Each writes a log beside its folder, and the logs follow in order once
+# all have ended. The own checks then read each run's parasitics.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
+SIGNOFF_RUNS = perham_repl=$(SIGNOFF_OUT) $(B8_SIGNOFF_RUNS) $(B8S_SIGNOFF_RUNS)
+signoff_runs = printf '%s\n' $(1) | xargs -P $(SIGNOFF_JOBS) -n 1 sh -c 'config=$${0%%=*}; out=$${0\#*=}; \
+		mkdir -p $$(dirname $$out); rm -f $$out.status; \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out $$out $(SIGNOFF_ARGS) > $$out.log 2>&1; \
+		echo $$? > $$out.status'; \
+	for run in $(1); do \
+		out=$${run\#*=}; cat $$out.log; test "$$(cat $$out.status 2>/dev/null)" = 0 || status=1; \
+	done;
 signoff: final base18-views base18-synth b8-views b8-frozen-start b8s-views b8s-views-893 b8s-frozen-start
 	@$(MAKE) --no-print-directory check-layout-digests
-	@status=0; $(base_signoff_run) $(b8_signoff_run) $(b8s_signoff_run) exit $$status
+	@status=0; $(call signoff_runs,$(SIGNOFF_RUNS)) $(base_own_checks) $(b8_own_checks) $(b8s_own_checks) exit $$status
 
 .PHONY: base-signoff
 base-signoff: final base18-views base18-synth
-	@status=0; $(base_signoff_run) exit $$status
+	@status=0; $(call signoff_runs,perham_repl=$(SIGNOFF_OUT)) $(base_own_checks) exit $$status
 
 # The release's netlist and layouts, as digests: the derivative's synthesized netlist and the final
 # DEFs of release 1.2, release 1.8 and the derivative's two footprints. make signoff compares the

@@ -84,9 +84,8 @@ B8_SIGNOFF_OUT ?= build/signoff/perham_repl_b8
 B8_1G_SIGNOFF_OUT ?= build/signoff/perham_repl_b8_1g
 B8_CHECK_VARIABLES = $(B8_VARIABLES) SPEF_DIR=$(B8_SIGNOFF_OUT)/parasitics CHECK_DEFINES=REPL_TOP=perham_repl_b8 \
 	XPROP_RTL="$$(ls $(B8_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-b8_signoff_run = signoff run signoff/perham_repl_b8.toml --out $(B8_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/perham_repl_b8_1g.toml --out $(B8_1G_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+B8_SIGNOFF_RUNS = perham_repl_b8=$(B8_SIGNOFF_OUT) perham_repl_b8_1g=$(B8_1G_SIGNOFF_OUT)
+b8_own_checks = for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(B8_CHECK_VARIABLES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory b8-check || status=1; \
@@ -97,7 +96,7 @@ b8_signoff_run = signoff run signoff/perham_repl_b8.toml --out $(B8_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory test-layout-digests || status=1;
 .PHONY: b8-signoff
 b8-signoff: b8-views b8-frozen-start
-	@status=0; $(b8_signoff_run) exit $$status
+	@status=0; $(call signoff_runs,$(B8_SIGNOFF_RUNS)) $(b8_own_checks) exit $$status
 
 # the project's checks on bad inputs made from the derivative's files, each of which must fail
 .PHONY: b8-test-checks b8-test-views

@@ -126,9 +126,8 @@ B8S_SIGNOFF_OUT ?= build/signoff/perham_repl_b8s
 B8S_1G_SIGNOFF_OUT ?= build/signoff/perham_repl_b8s_1g
 B8S_CHECK_VARIABLES = $(B8S_VARIABLES) SPEF_DIR=$(B8S_SIGNOFF_OUT)/parasitics CHECK_DEFINES=REPL_TOP=$(B8S_TOP) \
 	XPROP_RTL="$$(ls $(B8S_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-b8s_signoff_run = signoff run signoff/perham_repl_b8s.toml --out $(B8S_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/perham_repl_b8s_1g.toml --out $(B8S_1G_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+B8S_SIGNOFF_RUNS = perham_repl_b8s=$(B8S_SIGNOFF_OUT) perham_repl_b8s_1g=$(B8S_1G_SIGNOFF_OUT)
+b8s_own_checks = for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(B8S_CHECK_VARIABLES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-views $(B8S_CHECK_VARIABLES) VIEWS_DIR=$(B8S_VIEWS_893) CHECKS_DIR=$(B8S_CHECKS)/views_893 \
@@ -144,7 +143,7 @@ b8s_signoff_run = signoff run signoff/perham_repl_b8s.toml --out $(B8S_SIGNOFF_O
 	$(MAKE) --no-print-directory sim-b8s-idle-gates SIM_PERIOD=1.000 || status=1;
 .PHONY: b8s-signoff
 b8s-signoff: b8s-views b8s-views-893 b8s-frozen-start
-	@status=0; $(b8s_signoff_run) exit $$status
+	@status=0; $(call signoff_runs,$(B8S_SIGNOFF_RUNS)) $(b8s_own_checks) exit $$status
 
 # the project's checks on bad inputs made from the footprint's files, each of which must fail
 .PHONY: b8s-test-checks b8s-test-views
