@@ -584,3 +584,55 @@ runs of r24 to r26 (R38 to R42). R43 was found by the first runs of the new benc
        report (``make b8s-gate-paths``) gives each gate's delay and each macro's clock arrival against
        the register median after routing.
      - the gate report at global routing of the first layout and at the final stage (r34)
+   * - R56
+     - With four classes at full load, a walk's first copy waited for a set of another walk. The set
+       tag was 3 bits, one for each head entry read, and more than eight sets are issued between a
+       walk's set and the moment its first copy reaches the head of its pending queue, so a later
+       set with the same tag held a copy whose own set had long left. The multicast rate fell to
+       99.85% and 99.84% of cycles on every block.
+     - high
+     - The tag goes. Each set carries its class and whether it starts a walk, and the entry walker
+       pulses ``set_done_class`` for each such set that leaves. Sets leave in the order in which walks
+       started and a class's first copies reach the head in the order of its walks, so the copy
+       emitter counts per class the sets that have left less the first copies that have left, and a
+       first copy goes when the count is above 0. Nothing wraps, and the assertion
+       ``sets_ahead_bound`` holds the count at 7 or below.
+     - ``workload`` with all four classes on every block; the fault ``first_copy_before_set`` in
+       every configuration, which the bench fails (r37)
+   * - R57
+     - Any other number compared against a queue could alias in the same way.
+     - medium
+     - The only other one is the walk number that a kill names (2 bits a class). Level 1's walk of a
+       class is one that it pushed into the walk queue and that level 2 has not popped, so it is at
+       most the queue's depth (2, or 3 in the derivative) ahead of the walk that level 2 killed, and a
+       kill ends when level 2 pops its next walk. The two numbers therefore differ whenever the
+       walks do. The count banks compare a whole cached address, not a number that wraps.
+     - reasoning only, no run of its own; ``lists`` and ``preempt`` drive kills
+   * - R58
+     - The derivative's bank queues of 10 entries held the set and correction readies low while the
+       fullest bank could not take a decrement and a range operation in each cycle, so one-copy
+       descriptors at one per cycle were taken in 99.815% to 99.905% of cycles over 40,000 cycles.
+       The plan's 10 entries rested on five runs of 5,000 cycles with no margin.
+     - high
+     - 12 entries, with a fifth bit in the reservation's sum. 14 entries gave no more (99.909% to
+       99.970% for seeds 1 to 6), and the extent queue stays at 5.
+     - ``stress`` over 100,000 cycles at random heads and 40,000 at aligned heads, at both grades
+       and at five periods (r37)
+   * - R59
+     - The functional constraints held ``scan_en`` at 0 and the shift constraints at 1, so no path
+       from it to a scan mux or a clock gate's test enable was timed in any mode.
+     - medium
+     - The shift constraints leave ``scan_en`` free, with the shift budget of 0 to 3.0 ns against
+       both clocks for setup and hold in each domain, and bound its paths into either domain by one
+       shift period from the port (the written reason in the constraints).
+     - the sign-off's slack, exception and constrained checks in the shift mode at SS, TT and FF
+       on the extracted layout (r37)
+   * - R60
+     - A mend in metal on release 1.6's database would take 16 count registers and their adders
+       from the spare cells beside the emitter, and would use up spares that later changes need.
+     - low
+     - Release 1.8 lays the base out anew from the base's flow, with release 1.2's outline, pins and
+       pin order frozen, as the derivative's two footprints are laid out anew for R58. The metal
+       changes of releases 1.2.1 and 1.6 are in its RTL, and their scripts stay in ``eco/``, outside
+       the build.
+     - the frozen check against release 1.2's final DEF (r37)

@@ -1356,3 +1356,47 @@ Routing. Detailed routing starts when global routing's overflow is within what d
 cleared on this block (about 220 tracks, release 1.4), spread and without a hotspot, with timing nearly
 met at placement. ``flow/bus_picture.py`` draws the copy bus from the emitter's output registers to
 the east pins, for reading its path at each attempt.
+
+Release 1.8: a first copy held for exactly its own set, and deeper bank queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run with all four classes took copies in 99.85% of cycles on every block, below the
+multicast rate of 99.9%, and the derivative took one-copy descriptors at one per cycle in less than
+99.9% of cycles over 100,000 cycles. Both are faults of the RTL, so release 1.8 changes the RTL of
+the base, the derivative and its second footprint and lays all three out anew from their flows. The
+base keeps release 1.2's outline, pins and pin order, and the derivative's footprints keep theirs.
+
+First copy and its set. A walk's first copy may leave only after the walk's set has left the set
+queue, so that the count of the buffer is written before any decrement of it can arrive. The set
+queue is filled when a head entry returns, so sets leave in the order in which walks started. A
+class's walks pass the walk queue, the second level and the pending queue in order, and each walk
+puts exactly one first copy into its class's pending queue, so a class's first copies reach the head
+in the order of its walks. The copy emitter therefore keeps, per class, the sets of walks that have
+left less the first copies that have left (``sets_ahead``), and the first copy at the head goes when
+that count is above 0. A set carries its class and whether its head entry was good, in the 3 bits
+that held the tag, and the entry walker pulses ``set_done_class`` for each good set that leaves; a
+bad head's set starts no walk and is not counted. The walks whose set has left and whose first copy
+has not are at most those of the walk queue, the active walk and the pending queue, 7 in all, and
+the count has 4 bits. The walk and pending entries lose their tag fields (R56).
+
+The only other number that the design compares against a queue is the walk number that a kill
+names. It cannot alias, because the first level's walk of a class is at most the walk queue's depth
+ahead of the walk that the second level killed, and the kill ends when the next walk is popped
+(R57).
+
+Bank queues. The derivative reserves room in every bank for a decrement and a range operation in
+each cycle, and lowers the set and correction readies when the fullest bank has no such room. With
+10 entries a bank filled beyond 8 entries now and then under one-copy traffic at random heads, the set
+queue filled, no walk started and the output ran empty. 12 entries keep the rate above 99.9% over
+100,000 cycles at seeds 1 to 6, and 14 entries gave no more, so the queue depth is 12 and the extent
+queue stays at 5 (R58). The reservation's sum of a 12-entry count and four increments needs 5 bits.
+
+Scan enable. ``scan_en`` is timed in the shift mode: the shift constraints no longer hold it at 1,
+and it takes the shift budget of 0 to 3.0 ns against both clocks, for setup and hold in each domain.
+Its paths into either domain are bounded by one shift period from the port, which also stands for
+the pairs across the clocks that the two input delays create (R59).
+
+Layout. The base's flow, outline, macro places, pins, power grid and spare groups are release 1.2's,
+and its final DEF is the start of release 1.8's frozen check (ports, pins, pin order and outline).
+A mend in metal on release 1.6 would take 16 count registers and their adders from the spares beside
+the emitter (R60). The derivative's footprints keep their flows and figures.
