@@ -1,10 +1,10 @@
 # included ahead of the main targets, so the default goal is kept
 base18_layout_default_goal := $(.DEFAULT_GOAL)
 
-# layout of release 1.8 of perham_repl: the base's flow, outline, pins and spares on release 1.8's
-# sources, in its own build folder
+# layout of release 1.8 of perham_repl: the base's flow, outline and spares, with release 1.2's pins
+# from its pin table, on release 1.8's sources, in its own build folder
 BASE18_FLOW = $(MAKE) --no-print-directory $(BASE18_VARIABLES) NUM_CORES=$(NUM_CORES) \
-	RTL_FILES="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+	RTL_FILES="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')" PIN_INPUTS="flow/pins_from_table.tcl b8/pins.csv"
 BASE18_RESULTS = $(BASE18_DIR)/layout/results/asap7/perham_repl/base
 
 .PHONY: base18-floorplan base18-place base18-cts base18-grt base18-route base18-eco base18-final \

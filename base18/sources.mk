@@ -19,8 +19,9 @@ $(BASE18_SRC)/.patched: $(BASE18_PATCHES) $(wildcard rtl/*.sv tb/*.sv models/*.s
 	for p in $(BASE18_PATCHES); do patch -s -p1 -F0 --no-backup-if-mismatch -d $(BASE18_SRC) < $$p || exit 1; done
 	touch $@
 
-# the base's flow configuration and period, in a build folder of its own
-BASE18_VARIABLES = BUILD_DIR=$(BASE18_DIR) DESIGN_TOP=perham_repl FLOW_CONFIG=flow/config.mk
+# the base's flow configuration and period with release 1.2's pins, in a build folder of its own
+BASE18_VARIABLES = BUILD_DIR=$(BASE18_DIR) DESIGN_TOP=perham_repl FLOW_CONFIG=flow/config_base18.mk \
+	FLOW_INCLUDED=flow/config.mk
 
 base18-synth: base18-sources
 	@$(MAKE) --no-print-directory synth $(BASE18_VARIABLES) RTL_FILES="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')"

@@ -21,11 +21,12 @@ BASE_DESIGN = "perham_repl"
 # that they were laid out with. The second footprint of the derivative takes its least widths from
 # the band budget of run r34 (the width at which each band holds the cells that it held in release
 # 1.5.1's placement at the footprint's placement density of 0.70), rounded up to 0.1 um, and keeps
-# the channels' greatest width of 20 um.
+# the channels' greatest width of 20 um. The derivative's ceiling of 56.5% is the plan's (review row
+# R35).
 BLOCKS = {
     "perham_repl": {"outline": "base", "utilization": (52.5, 53.5), "aspect": (1.6, 0.02), "west_band": (None, None),
                     "channel_1": (16.0, 20.0), "channel_2": (16.0, 20.0), "level2_gap": (None, None), "east_strip": (26.0, None)},
-    "perham_repl_b8": {"outline": "base", "utilization": (None, 56.0), "aspect": (1.6, 0.02), "west_band": (None, None),
+    "perham_repl_b8": {"outline": "base", "utilization": (None, 56.5), "aspect": (1.6, 0.02), "west_band": (None, None),
                        "channel_1": (16.0, 20.0), "channel_2": (16.0, 20.0), "level2_gap": (None, None), "east_strip": (26.0, None)},
     "perham_repl_b8s": {"outline": "own", "die_max_um2": 26000.0, "utilization": (None, 64.0), "aspect": (1.6, 0.01),
                         "west_band": (15.7, None), "channel_1": (13.7, 20.0), "channel_2": (15.3, 20.0),
@@ -208,9 +209,9 @@ def main():
         if not low <= utilization <= high:
             fail("starting utilization is %.2f%%, not %.0f%%" % (utilization, (low + high) / 2))
     else:
-        rule = "at most %.0f%% for %s, the 53%% band being the base's alone" % (high, design)
+        rule = "at most %g%% for %s, the 53%% band being the base's alone" % (high, design)
         if utilization > high:
-            fail("starting utilization is %.2f%%, over %.0f%%" % (utilization, high))
+            fail("starting utilization is %.2f%%, over %g%%" % (utilization, high))
 
     placed = read_def(args.placed)
     dbu = placed["dbu"]
