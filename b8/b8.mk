@@ -120,9 +120,9 @@ b8-class-paths:
 
 # picture of the final derivative for the README
 .PHONY: b8-layout-picture
-# release 1.5.1's picture; release 1.4's (doc/layout_b8.png) and release 1.5's (doc/layout_b8_15.png)
-# were drawn at their own commits
-B8_PICTURE ?= doc/layout_b8_151.png
+# release 1.8's picture; release 1.4's (doc/layout_b8.png), release 1.5's (doc/layout_b8_15.png) and
+# release 1.5.1's (doc/layout_b8_151.png) were drawn at their own commits
+B8_PICTURE ?= doc/layout_b8_18.png
 b8-layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(B8_DIR)/final/perham_repl_b8.def $(B8_PICTURE)
 

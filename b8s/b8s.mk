@@ -152,7 +152,8 @@ b8s-test-checks b8s-test-views:
 
 # picture of the final footprint for the README
 .PHONY: b8s-layout-picture
-B8S_PICTURE ?= doc/layout_b8s.png
+# release 1.8's picture; release 1.7's (doc/layout_b8s.png) was drawn at its own commit
+B8S_PICTURE ?= doc/layout_b8s_18.png
 b8s-layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(B8S_DIR)/final/$(B8S_TOP).def $(B8S_PICTURE)
 

@@ -40,6 +40,13 @@ base18-check: base18-place
 	$(BASE18_FLOW) check || { status=1; $(BASE18_FLOW) check-spares SPARES_DEF=$(BASE18_RESULTS)/3_place.def; }; \
 	exit $$status
 
+# picture of the final block for the README; release 1.2's (doc/layout.png) was drawn at its own
+# commit
+.PHONY: base18-layout-picture
+BASE18_PICTURE ?= doc/layout_base18.png
+base18-layout-picture:
+	$(PYTHON_EXE) flow/layout_picture.py $(BASE18_DIR)/final/perham_repl.def $(BASE18_PICTURE)
+
 # pictures of one stage, PICTURE_STAGE as for the base
 base18-pictures:
 	@$(BASE18_FLOW) pictures
