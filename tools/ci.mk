@@ -19,7 +19,7 @@ CI_FLOW_SETTINGS ?=
 CI_STEPS = ci-signoff ci-place ci-gate ci-equiv ci-early ci-floorplan ci-floorplan-outline
 CI_B8_STEPS = ci-b8-signoff ci-b8-1g-signoff sim-b8-gate-miss sim-b8-bench-bad ci-b8-place ci-b8-gate ci-b8-equiv \
 	ci-b8-early ci-b8-floorplan ci-b8s-netlist
-CI_B8S_STEPS = ci-b8s-signoff ci-b8s-floorplan ci-b8s-equiv ci-b8s-early
+CI_B8S_STEPS = ci-b8s-signoff ci-b8s-floorplan ci-b8s-gate ci-b8s-equiv ci-b8s-early
 CI_LOGS ?= build/ci-logs
 
 # the derivative in a build folder of its own
@@ -135,7 +135,7 @@ ci-b8-early:
 CI_B8S_BUILD ?= build/ci-b8s
 CI_B8S_NETLIST_BUILD ?= build/ci-b8s-netlist
 CI_B8S_SIGNOFF ?= build/signoff-ci-b8s
-.PHONY: ci-b8s-signoff ci-b8s-netlist ci-b8s-floorplan ci-floorplan-outline ci-b8s-equiv ci-b8s-early
+.PHONY: ci-b8s-signoff ci-b8s-netlist ci-b8s-floorplan ci-floorplan-outline ci-b8s-gate ci-b8s-equiv ci-b8s-early
 ci-b8s-signoff:
 	$(CI_MAKE) b8s-sources
 	signoff run signoff/perham_repl_b8s.toml --only lock,design --out $(CI_B8S_SIGNOFF)
@@ -147,8 +147,17 @@ ci-b8s-netlist:
 ci-b8s-floorplan:
 	$(CI_MAKE) b8s-check B8S_DIR=$(CI_B8S_BUILD) NUM_CORES=$(NUM_CORES)
 
-# the footprint's placed netlist against its RTL, and the early sign-off of its placement
+# the footprint's placed gate, which also writes its placed DEF and netlist, that netlist against its
+# RTL, and the early sign-off of its placement
 CI_B8S_RESULTS = $(CI_B8S_BUILD)/layout/results/asap7/perham_repl_b8s/base
+ci-b8s-gate:
+	@rm -f $(CI_B8S_RESULTS)/$(CI_PLACED_STAGE).def $(CI_B8S_RESULTS)/$(CI_PLACED_STAGE).v
+	@env -u FLOW_SCAN_FREE CORE_PERIOD_PS=$(B8S_CORE_PERIOD_PS) GATE_RESULTS=$(abspath $(CI_B8S_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
+		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(CI_B8S_BUILD)/synth/perham_repl_b8s.v)" \
+		$(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) flow/placed_gate.tcl \
+		> $(CI_B8S_BUILD)/placed_gate.log 2>&1; status=$$?; \
+		grep -E '^GATE|^(Error|\[ERROR)' $(CI_B8S_BUILD)/placed_gate.log; exit $$status
+
 CI_B8S_EARLY ?= build/signoff-early-b8s
 ci-b8s-equiv:
 	$(CI_MAKE) equiv-placed $(B8S_VARIABLES) EQ_FLOW=$(CI_B8S_BUILD) EQ_DIR=build/eq-placed-b8s \
