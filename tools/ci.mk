@@ -80,14 +80,17 @@ ci-equiv:
 	$(CI_MAKE) equiv-placed $(BASE18_VARIABLES) EQ_FLOW=$(CI_BUILD) EQ_DIR=build/eq-placed \
 		RTL_FILES="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 
-# constraints, cells, macros and supplies of the placed design, which also gets its DEF and netlist
-ci-gate:
-	@mkdir -p $(CI_BUILD) && rm -f $(CI_RESULTS)/$(CI_PLACED_STAGE).def $(CI_RESULTS)/$(CI_PLACED_STAGE).v
-	@env -u FLOW_SCAN_FREE GATE_RESULTS=$(abspath $(CI_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
-		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(CI_BUILD)/synth/perham_repl.v)" \
+# constraints, cells, macros and supplies of a placed design, which also gets its DEF and netlist:
+# build folder, results folder, synthesized netlist, and the environment's core period if any
+ci_placed_gate = mkdir -p $(1) && rm -f $(2)/$(CI_PLACED_STAGE).def $(2)/$(CI_PLACED_STAGE).v; \
+	env -u FLOW_SCAN_FREE $(4) GATE_RESULTS=$(abspath $(2)) GATE_STAGE=$(CI_PLACED_STAGE) \
+		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(3))" \
 		$(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) flow/placed_gate.tcl \
-		> $(CI_BUILD)/placed_gate.log 2>&1; status=$$?; \
-		grep -E '^GATE|^(Error|\[ERROR)' $(CI_BUILD)/placed_gate.log; exit $$status
+		> $(1)/placed_gate.log 2>&1; status=$$?; \
+		grep -E '^GATE|^(Error|\[ERROR)' $(1)/placed_gate.log; exit $$status
+
+ci-gate:
+	@$(call ci_placed_gate,$(CI_BUILD),$(CI_RESULTS),$(CI_BUILD)/synth/perham_repl.v,)
 
 ci-early:
 	signoff run signoff/perham_repl.toml --early $(CI_RESULTS)/$(CI_PLACED_STAGE).def --out $(CI_EARLY)
@@ -108,12 +111,7 @@ ci-b8-place:
 	$(CI_MAKE) b8-place B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
 
 ci-b8-gate:
-	@rm -f $(CI_B8_RESULTS)/$(CI_PLACED_STAGE).def $(CI_B8_RESULTS)/$(CI_PLACED_STAGE).v
-	@env -u FLOW_SCAN_FREE CORE_PERIOD_PS=$(B8_CORE_PERIOD_PS) GATE_RESULTS=$(abspath $(CI_B8_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
-		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(CI_B8_BUILD)/synth/perham_repl_b8.v)" \
-		$(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) flow/placed_gate.tcl \
-		> $(CI_B8_BUILD)/placed_gate.log 2>&1; status=$$?; \
-		grep -E '^GATE|^(Error|\[ERROR)' $(CI_B8_BUILD)/placed_gate.log; exit $$status
+	@$(call ci_placed_gate,$(CI_B8_BUILD),$(CI_B8_RESULTS),$(CI_B8_BUILD)/synth/perham_repl_b8.v,CORE_PERIOD_PS=$(B8_CORE_PERIOD_PS))
 
 ci-b8-floorplan:
 	$(CI_MAKE) b8-check B8_DIR=$(CI_B8_BUILD) NUM_CORES=$(NUM_CORES)
@@ -151,12 +149,7 @@ ci-b8s-floorplan:
 # RTL, and the early sign-off of its placement
 CI_B8S_RESULTS = $(CI_B8S_BUILD)/layout/results/asap7/perham_repl_b8s/base
 ci-b8s-gate:
-	@rm -f $(CI_B8S_RESULTS)/$(CI_PLACED_STAGE).def $(CI_B8S_RESULTS)/$(CI_PLACED_STAGE).v
-	@env -u FLOW_SCAN_FREE CORE_PERIOD_PS=$(B8S_CORE_PERIOD_PS) GATE_RESULTS=$(abspath $(CI_B8S_RESULTS)) GATE_STAGE=$(CI_PLACED_STAGE) \
-		GATE_MODES="$(CI_MODES)" GATE_LIBS="$(call corner_libs,SS,$(CI_B8S_BUILD)/synth/perham_repl_b8s.v)" \
-		$(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) flow/placed_gate.tcl \
-		> $(CI_B8S_BUILD)/placed_gate.log 2>&1; status=$$?; \
-		grep -E '^GATE|^(Error|\[ERROR)' $(CI_B8S_BUILD)/placed_gate.log; exit $$status
+	@$(call ci_placed_gate,$(CI_B8S_BUILD),$(CI_B8S_RESULTS),$(CI_B8S_BUILD)/synth/perham_repl_b8s.v,CORE_PERIOD_PS=$(B8S_CORE_PERIOD_PS))
 
 CI_B8S_EARLY ?= build/signoff-early-b8s
 ci-b8s-equiv:
