@@ -9,8 +9,8 @@ each table (``runs/README.rst``), on the layout that ``make signoff`` builds fro
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed block into ``build/flow/views``, and ``make signoff``
-builds them before it checks them. Nothing in the list is committed, because each is rebuilt from the
+``make base18-views`` builds every view from the routed base of release 1.8 into
+``build/base18/views``, and ``make signoff`` builds them before it checks them. Nothing in the list is committed, because each is rebuilt from the
 committed sources in one command.
 
 .. list-table::
@@ -52,8 +52,7 @@ committed sources in one command.
      - output of ``make check-rules``
      - the three manufacturability counts on the routed block
 
-Release 1.2.1 has its views in ``build/eco/views``, built by ``make eco-views`` from its own layout
-variant, and release 1.6 in ``build/eco2/views``, built by ``make eco2-views``.
+Releases 1.2.1 and 1.6 build their views at their release commits.
 
 The views check in ``make signoff`` holds the LEF to the reserved tracks and the planned pin edges and
 layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
@@ -107,6 +106,16 @@ in the netlist. After both changes 42 spare cells in 12 groups are used; the spa
 (``make check-spares``) gives the spares left of each type and the farthest logic cell from a group
 that still holds a free one of that type (OAI21 49.65 um, NAND2 and NOR2 41.50 um, AOI22 41.45 um).
 
+Release 1.8 replaces release 1.6 in every slice. Its RTL holds the changes of releases 1.2.1 and
+1.6, and a walk's first copy now waits for exactly its own set, so that multicast traffic in all
+four classes is taken at the specified rate (99.990% of cycles for copies and 99.970% for
+decrements in the ``workload`` run, record run r38). It is laid out anew: the cell name, the ports,
+the pins with their shapes and places, the pin order, the outline, the M9 supply straps, the reserved
+M6 and M7 tracks, the clocks, the resets and the scan ports are release 1.2's, and the 86 spare groups
+stand at release 1.2's places with all 946 spares free. Every mask changes, the scan chains' order
+comes from release 1.8's final netlist, and the views are built anew. The shift constraints now time
+``scan_en`` against the shift budget of both clocks.
+
 Clock
 -----
 
@@ -115,7 +124,7 @@ clock pin to every register and SRAM clock pin of the block, with the extracted 
 derate of the functional constraints (``make check-insertion``). Port budgets count from the mean
 arrival at the block's registers, as sign-off computes it without the derate.
 
-.. list-table:: Insertion delay of ``core_clk`` (ps), run r13
+.. list-table:: Insertion delay of ``core_clk`` (ps), release 1.8, run r38
    :header-rows: 1
 
    * - corner
@@ -123,27 +132,25 @@ arrival at the block's registers, as sign-off computes it without the derate.
      - SRAM clock pins, min / mean / max
      - mean arrival for port budgets
    * - SS
-     - 248.9 / 263.6 / 282.1
-     - 268.1 / 271.0 / 276.4
-     - 240.6
+     - 260.5 / 276.7 / 289.0
+     - 279.4 / 282.2 / 286.8
+     - 252.4
    * - TT
-     - 180.4 / 192.9 / 203.7
-     - 195.7 / 198.9 / 205.3
-     - 174.8
+     - 191.5 / 203.2 / 212.9
+     - 206.2 / 208.1 / 210.9
+     - 184.0
    * - FF
-     - 141.9 / 153.3 / 163.9
-     - 154.1 / 158.4 / 165.1
-     - 138.8
+     - 149.7 / 161.7 / 170.8
+     - 162.4 / 166.1 / 169.3
+     - 146.1
 
-``apb_clk`` reaches its 428 registers in 105.9 to 109.2 ps at SS (mean arrival 97.3 ps), 76.2 to 80.3 ps
-at TT (70.2 ps) and 59.7 to 64.4 ps at FF (56.0 ps). Every insertion delay is below the 350 ps limit, so
-a slice balances with its neighbours and with the egress queue manager. Release 1.0 (run r10) had the
-same tree; its routed maxima were 282.4, 204.9 and 164.6 ps, and its mean arrivals 240.8, 175.0 and
-138.8 ps for ``core_clk``.
+``apb_clk`` reaches its 428 registers in 104.8 to 113.0 ps at SS (mean arrival 97.6 ps), 75.3 to 85.4 ps
+at TT (71.1 ps) and 59.1 to 69.9 ps at FF (57.3 ps). Every insertion delay is below the 350 ps limit, so
+a slice balances with its neighbours and with the egress queue manager.
 
-The worst hold slack of the block alone is +8.4 ps at FF (run r13; +8.0 ps in release 1.0). Flat
-chip-level timing of a block has read 4 to 6 ps worse than the block alone, so the block keeps at least
-6 ps of hold slack at FF, and about 2 ps remain for the chip at the present figure. The flow repairs
+The worst hold slack of the block alone is +10.3 ps at FF in the functional mode and +9.3 ps in the
+shift mode, where ``scan_en`` is timed (run r38). Flat chip-level timing of a block has read 4 to 6 ps
+worse than the block alone, so the block keeps at least 6 ps of hold slack at FF. The flow repairs
 hold to a margin of 5 ps on estimated wires and 8 ps on the extracted layout.
 
 Ports
@@ -332,29 +339,30 @@ to 7 start and end within 25 um of it.
 Throughput
 ----------
 
-.. list-table:: Sustained rates by traffic, bench runs of r10
+.. list-table:: Sustained rates by traffic, release 1.8, bench runs of r38
    :header-rows: 1
 
    * - traffic
      - run
      - copies
      - decrements
-   * - multicast, single-segment packets of 2 to 6 copies, one descriptor in every cycle it is ready
+   * - multicast, single-segment packets of 2 to 6 copies in all four classes, one descriptor in every
+       cycle it is ready
      - ``workload``
-     - 100.000% of cycles
-     - 99.980% of cycles
+     - 99.990% of cycles
+     - 99.970% of cycles
    * - one copy per descriptor at the port's line rate (two descriptors in three cycles)
      - ``line_rate``
      - 100.000% of offered
      - 100.000% of offered
-   * - one copy per descriptor, one descriptor per cycle, random buffer heads
+   * - one copy per descriptor, one descriptor per cycle, random buffer heads, 100,000 cycles
      - ``stress``
-     - 80.76% of cycles
-     - 80.72% of cycles
-   * - as above, buffer heads aligned to 16 pointers
+     - 80.863% of cycles
+     - 80.861% of cycles
+   * - as above, buffer heads aligned to 16 pointers, 40,000 cycles
      - ``stress``
-     - 81.43% of cycles
-     - 81.50% of cycles
+     - 82.013% of cycles
+     - 82.022% of cycles
 
 The one-copy case at one descriptor per cycle misses the sustained rate, because every copy then needs a
 set and a decrement, each a read and a write of a single-port count bank, which is all four accesses of
@@ -569,3 +577,43 @@ timed at) and in one arc by 0.1 fs; the arcs do not depend on the period.
 
 The chip's drop budget and insertion delay stay within 3% per rail and 350 ps with this footprint as
 with release 1.5.1's, so a slice balances with its neighbours as before.
+
+Release 1.8 of the derivative
+-----------------------------
+
+Release 1.8 replaces releases 1.5.1 and 1.7 of ``perham_repl_b8`` and ``perham_repl_b8s``. A walk's
+first copy waits for exactly its own set, as in the base, and the count banks' operation queues hold
+12 entries, so one-copy descriptors at one per cycle are taken in 99.954% of cycles at random heads
+and 99.980% at aligned heads (``stress``, seed 1, over 100,000 and 40,000 cycles). Both footprints
+are laid out anew from their flows: the cell names, ports, pin shapes and places, pin order,
+outlines, supply straps, reserved tracks, clocks, resets, scan ports and view names are those of
+releases 1.5.1 and 1.7, every mask changes, and the scan chains' order comes from each release 1.8
+netlist. The shift constraints now time ``scan_en``.
+
+.. list-table:: Release 1.8 of both footprints, run r38 (power: estimates on typical-only SRAM views)
+   :header-rows: 1
+
+   * - item
+     - ``perham_repl_b8``, 893 MHz and 1.0 GHz
+     - ``perham_repl_b8s``, 893 MHz and 1.0 GHz
+   * - power at the workload, TT
+     - 36.1 and 38.3 mW
+     - 35.9 and 38.1 mW
+   * - worst setup slack at SS, func
+     - +145.7 and +25.9 ps
+     - +149.6 and +29.8 ps
+   * - hold slack of the block alone at SS and FF
+     - +29.1, +10.8 ps
+     - +28.2, +10.2 ps
+   * - clock insertion of ``core_clk``, max at SS, TT, FF
+     - 329.2, 238.1, 186.6 ps
+     - 293.5, 212.6, 171.7 ps
+   * - static IR drop on VDD, fed at every M9 strap
+     - 0.57% and 0.62%
+     - 0.79% and 0.81%
+   * - starting utilization on the plan's basis
+     - 56.01%
+     - 63.52%
+   * - sign-off
+     - SIGNOFF PASS (record run r38)
+     - SIGNOFF PASS (record run r38)

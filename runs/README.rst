@@ -350,8 +350,29 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 193 at global route
      - 0
      - 9,600
+   * - r37
+     - release 1.8: a first copy held for its own set on every block, the derivative's 12-entry bank
+       queues, ``scan_en`` timed in the shift mode
+     - layouts of the base (two), the derivative and its footprint; first sign-offs: every check
+       passed but ``record`` after the pins and the shift constraints were mended
+     - +51.0 (base), +25.9 at 1.0 GHz and +145.7 at 893 MHz (derivative)
+     - 0
+     - +9.3 (base, shift mode)
+     - 21, 67 and 140 in the first global-routing report
+     - 0
+     - 8,717 (base), 9,597 (derivative)
+   * - r38
+     - release 1.8, clean checkout of ``bcf492e``
+     - whole sign-off of five configurations with ``--record``: SIGNOFF PASS for all five
+     - +51.0 (base), +25.9 at 1.0 GHz and +145.7 at 893 MHz (derivative)
+     - 0
+     - +9.3 (base, shift mode)
+     - 21, 67 and 140 in the first global-routing report
+     - 0
+     - 8,717 (base), 9,597 (derivative)
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
-r25, r29, r32 and r35 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
-by hand. The figures of the rows r19 to r25 are the derivative's; r24 and r25 give the 1.0 GHz slack
+r25, r29, r32, r35 and r38 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
+by hand. The rows of ``perham_repl_eco1`` and ``perham_repl_eco2`` are r35's, since release 1.8 no longer signs
+them off. The figures of the rows r19 to r25 are the derivative's; r24 and r25 give the 1.0 GHz slack
 first.
