@@ -622,7 +622,7 @@ address is ``g`` in both blocks, and the bank and lane are:
      - ``p[3:1] ^ g[2:0] ^ g[5:3] ^ {0, g[7:6]}``
      - ``p[0]``
 
-Each bank queue of ``perham_repl_b8`` holds 10 operations, of which 5 may be sets or corrections.
+Each bank queue of ``perham_repl_b8`` holds 12 operations, of which 5 may be sets or corrections.
 ``dec_ready`` and the set and correction readies fall while any bank could not take a decrement and a
 range operation in each cycle until they are next updated. The latency limits are those of
 ``perham_repl`` (7 cycles to the first copy, 5 to a freed pointer).

@@ -638,7 +638,7 @@ and the top's name.
      - ``p[3:1] ^ g[2:0] ^ g[5:3] ^ {0, g[7:6]}``
    * - operation queue
      - 8 entries of 37 bits
-     - 10 entries of 11 bits, and 5 extents of 23 bits
+     - 12 entries of 11 bits, and 5 extents of 23 bits
    * - error accumulator
      - 6 bits, below 60
      - 7 bits, below 96
@@ -662,10 +662,10 @@ bank can take the operations already accepted, one decrement and one range opera
 entries below the depth. The stress run at one descriptor per cycle loads each bank to one half. The
 largest reservation of any bank (its queued and accepted operations and the decrement that ready
 allows), in the stress run with 12-entry queues, reached 7 in 1.3% of cycles, 8 in 0.7%, 9 in 0.15% and
-10 in 0.01% in the worst of five seeds. A 10-entry queue keeps ready high until a bank holds seven
-operations, and the extent queue of 5 keeps the range room high until a bank holds four sets. The stress
-figures of that choice over the same five seeds were 99.93 to 100% for every rate, against 99.98 to 100%
-with 11 entries and 6 extents.
+10 in 0.01% in the worst of five seeds. A 12-entry queue keeps ready high until a bank holds nine
+operations, and the extent queue of 5 keeps the range room high until a bank holds four sets. The plan
+first chose 10 entries from five runs of 5,000 cycles, and release 1.8 raised the depth to 12 after
+runs of 100,000 cycles fell below 99.9% (section "Release 1.8").
 
 Every queued, current and modified operation of a bank can be a decrement of a zero count, so up to 8
 x (10 + 2) = 96 error pulses can wait for the error counter. The accumulator is 7 bits wide, and an
