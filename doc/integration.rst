@@ -56,7 +56,10 @@ Releases 1.2.1 and 1.6 build their views at their release commits.
 
 The views check in ``make signoff`` holds the LEF to the reserved tracks and the planned pin edges and
 layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
-setup, hold and clock-to-output at named ports of every interface.
+setup, hold and clock-to-output at named ports of every interface. Release 1.8's base misses it at one
+port: its models give ``free_ready`` 18.96 ps more setup slack at SS and 9.71 ps more at FF than the
+block has (+305.43 ps at SS, run r38), so the chip times ``free_ready``'s setup with the block's
+figure or with the models' less those amounts (``signoff/pending``, ``views_model_output_arcs``).
 
 The views check applies the block constraints' 5% cell derate to the model's cell as well, and the
 chip must derate the block's cell in the same way. Without it the SS model read ``desc_ready`` 33 ps
