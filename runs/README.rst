@@ -370,6 +370,16 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 21, 67 and 140 in the first global-routing report
      - 0
      - 8,717 (base), 9,597 (derivative)
+   * - r39
+     - release 1.8, clean checkout of ``4a09e98``
+     - whole sign-off of five configurations with ``--release``: SIGNOFF PASS for all five, the
+       base's run again after the machine ran out of memory
+     - +51.0 (base), +25.9 at 1.0 GHz and +145.7 at 893 MHz (derivative)
+     - 0
+     - +9.3 (base, shift mode)
+     - 21, 67 and 140 in the first global-routing report
+     - 0
+     - 8,717 (base), 9,597 (derivative)
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
 r25, r29, r32, r35 and r38 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
