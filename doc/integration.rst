@@ -305,8 +305,9 @@ the egress scheduler. None of them may leave reset before all have been cleared.
 the credit limits again, in accesses that start at or after the fourth ``apb_clk`` edge after
 ``core_rst_n`` rises, or repeats every limit write that ends with ``apb_pslverr``. An APB reset alone
 leaves traffic running. An APB access in flight at a core reset ends with ``apb_pslverr`` and may have
-taken effect before the reset. An access to core state that starts while the core is in reset or
-before that ``apb_clk`` edge ends with ``apb_pslverr`` and is not performed.
+taken effect before the reset. An access to core state that the APB side takes while the core is in
+reset or before that ``apb_clk`` edge ends with ``apb_pslverr`` and is not performed. The APB side
+takes an access at the end of its setup phase, or at the end of an APB reset that holds it.
 
 Test
 ----

@@ -385,8 +385,9 @@ synchronizers of both domains and the clearing of the APB request handshake.
        returns while the core is in reset are ignored. An access to core state in flight at the reset
        ends with ``PSLVERR``. It may have taken effect before the reset and is never performed after it.
        The APB side treats the core as in reset until the fourth ``apb_clk`` edge after the rise (30 to
-       40 ns), and an access to core state that starts before that edge ends with ``PSLVERR`` and is not
-       performed.
+       40 ns), and an access to core state that the APB side takes before that edge ends with ``PSLVERR``
+       and is not performed. The APB side takes an access at the end of its setup phase, or at the end of
+       an APB reset that holds it.
    * - ``apb_rst_n`` low
      - ``apb_pready`` is 0 until four ``apb_clk`` edges after the rise. Index and staging registers are 0.
        An access to core state in flight is abandoned. It may have taken effect before the reset and is

@@ -738,7 +738,7 @@ west pair and 4 to 7 the east pair, the upper bank of each column mirrored in y.
 they are. Every signal pin is placed and fixed from release 1.2's pin table (``b8/pins.csv``, made by
 ``flow/pin_table.py --shapes`` from release 1.2's final DEF) before placement, because the pin placer
 would otherwise order the pins from the new netlist. On the release 1.2 outline the plan's basis gives
-55.45% starting utilization, and the derivative is held to at most 56%; the 53% band fixed the base's
+55.45% starting utilization, and the derivative is held to at most 56.5% (R35); the 53% band fixed the base's
 outline and applies to the base alone. Static IR drop is judged with 1.2 mW for each 256x32 macro.
 
 SRAM clock gates (release 1.4)
@@ -1091,7 +1091,7 @@ power at both grades in the sign-off's figures, which the table reports as measu
 
 Area. The layout has 55,729 instances without taps and filler and 9,511.7 um2 of cells against 9,900
 (release 1.4: 56,045 and 9,568.7), and starts at 55.65% utilization on the plan's basis (limit
-56.5%, R35; the floorplan check still holds the derivative to release 1.3's 56%).
+56.5%, R35).
 
 The locked bench at exactly 1.000 ns. The bench's APB clock is 10 ns and its resets are 160 ns long,
 whatever the core period, and both are whole numbers of core periods at exactly 1.000 ns. At that
