@@ -50,6 +50,12 @@ eco_command = rm -f $(LAYOUT_RESULTS)/5_5_eco.odb \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco > $(LAYOUT_WORK)/eco.log 2>&1 \
 	&& cp $(LAYOUT_RESULTS)/5_5_eco.odb $(LAYOUT_RESULTS)/5_route.odb
 
+# full adders on port paths, rebuilt where a port's timing takes the carry-to-sum arc
+# (flow/eco_arcs.tcl); it writes 5_6_arcs.odb, which takes the place of 5_route.odb
+arcs_command = rm -f $(LAYOUT_RESULTS)/5_6_arcs.odb \
+	&& $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_arcs.tcl RUN_LOG_NAME_STEM=5_6_arcs > $(LAYOUT_WORK)/arcs.log 2>&1 \
+	&& cp $(LAYOUT_RESULTS)/5_6_arcs.odb $(LAYOUT_RESULTS)/5_route.odb
+
 # final report, GDS, and the published layout
 FINAL_DIR = $(BUILD_DIR)/final
 final_command = $(LAYOUT_MAKE) do-finish do-gds \
