@@ -36,10 +36,11 @@ PLACE_INPUTS = $(FLOW_COMMON) flow/place_start.tcl flow/spares.tcl flow/scan_sti
 CTS_INPUTS = $(FLOW_COMMON) constraints/func.sdc flow/cts_setup.tcl flow/cts_finish.tcl $(CTS_OWN_HOOKS) flow/scan_restitch.tcl flow/cell_report.tcl
 GRT_INPUTS = $(FLOW_COMMON) flow/route_setup.tcl flow/route_report.tcl flow/cell_report.tcl tools/trunk_layers.tcl
 ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl flow/eco_trunks.tcl flow/cell_report.tcl tools/trunk_layers.tcl constraints/func.sdc $(wildcard $(ECO_SPEF_DIR)/*.spef)
+ARCS_INPUTS = $(FLOW_COMMON) flow/eco_arcs.tcl flow/eco_trunks.tcl flow/cell_report.tcl tools/trunk_layers.tcl constraints/func.sdc
 FINAL_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG) $(FLOW_INCLUDED)) flow/final_setup.tcl flow/final_timing.tcl flow/cell_report.tcl
 VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl flow/abstract_lef.tcl flow/pin_table.py flow/spare_table.py constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place cts grt route eco final views views-grade signoff pictures layout-picture spare-picture check clean
+.PHONY: synth floorplan place cts grt route eco arcs final views views-grade signoff pictures layout-picture spare-picture check clean
 
 # A configuration whose period is not the constraints' default names the file that sets it.
 SYNTH_PERIOD_INPUT ?=
@@ -64,8 +65,14 @@ route: grt
 eco: route
 	$(call stage,eco,route,$(ECO_INPUTS),$(eco_command))
 
-final: eco
-	$(call stage,final,eco,$(FINAL_INPUTS),$(final_command))
+arcs: eco
+	$(call stage,arcs,eco,$(ARCS_INPUTS),$(arcs_command))
+
+# A layout whose ports' timing took the full adder's carry-to-sum arc runs the arcs stage before
+# its final stage.
+FINAL_AFTER ?= eco
+final: $(FINAL_AFTER)
+	$(call stage,final,$(FINAL_AFTER),$(FINAL_INPUTS),$(final_command))
 
 views: final
 	$(call stage,views,final,$(VIEWS_INPUTS),$(views_command))

@@ -8,7 +8,7 @@ BASE18_FLOW = $(MAKE) --no-print-directory $(BASE18_VARIABLES) NUM_CORES=$(NUM_C
 BASE18_RESULTS = $(BASE18_DIR)/layout/results/asap7/perham_repl/base
 
 .PHONY: base18-floorplan base18-place base18-cts base18-grt base18-route base18-eco base18-final \
-	base18-views base18-check base18-pictures
+	base18-arcs base18-views base18-check base18-pictures
 
 base18-floorplan: base18-synth
 	@$(BASE18_FLOW) floorplan
@@ -28,7 +28,10 @@ base18-route: base18-grt
 base18-eco: base18-route
 	@$(BASE18_FLOW) eco
 
-base18-final: base18-eco
+base18-arcs: base18-eco
+	@$(BASE18_FLOW) arcs
+
+base18-final: base18-arcs
 	@$(BASE18_FLOW) final
 
 base18-views: base18-final

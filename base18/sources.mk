@@ -21,7 +21,7 @@ $(BASE18_SRC)/.patched: $(BASE18_PATCHES) $(wildcard rtl/*.sv tb/*.sv models/*.s
 
 # the base's flow configuration and period with release 1.2's pins, in a build folder of its own
 BASE18_VARIABLES = BUILD_DIR=$(BASE18_DIR) DESIGN_TOP=perham_repl FLOW_CONFIG=flow/config_base18.mk \
-	FLOW_INCLUDED=flow/config.mk
+	FLOW_INCLUDED=flow/config.mk FINAL_AFTER=arcs
 
 base18-synth: base18-sources
 	@$(MAKE) --no-print-directory synth $(BASE18_VARIABLES) RTL_FILES="$$(ls $(BASE18_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
