@@ -120,7 +120,7 @@ base-signoff: final base18-views base18-synth
 # built files with the committed digests first and stops on a difference; make layout-digests writes
 # them again after a change that a release makes on purpose.
 LAYOUT_DIGESTS = signoff/layout_digests.txt
-LAYOUT_DIGEST_RELEASE ?= release 1.8
+LAYOUT_DIGEST_RELEASE ?= release 1.8.1
 LAYOUT_DIGEST_FILES = build/b8/synth/perham_repl_b8.v build/flow/final/perham_repl.def \
 	build/base18/final/perham_repl.def build/b8/final/perham_repl_b8.def build/b8s/final/perham_repl_b8s.def
 .PHONY: layout-digests check-layout-digests test-layout-digests

@@ -11,7 +11,7 @@ perham_repl,bench_dec_rate_stress_pct,80.861
 perham_repl,bench_first_copy_latency_cycles,6
 perham_repl,bench_free_burst_latency_cycles,4
 perham_repl,bench_free_latency_cycles,4
-perham_repl,cell_area_um2,8716.76
+perham_repl,cell_area_um2,8717.95
 perham_repl,core_area_um2,28688.1
 perham_repl,die_area_um2,29444.7
 perham_repl,excepted_endpoints,43205
@@ -23,7 +23,7 @@ perham_repl,power_mw,48.729
 perham_repl,setup_slack_ns,0.050952
 perham_repl,synth_cells,44646
 perham_repl,timed_endpoints,61171
-perham_repl,wire_length_um,395633
+perham_repl,wire_length_um,395648
 perham_repl_b8,bench_copy_rate_aligned_pct,99.98
 perham_repl_b8,bench_copy_rate_line_pct,100
 perham_repl_b8,bench_copy_rate_pct,100
