@@ -9,7 +9,7 @@ each table (``runs/README.rst``), on the layout that ``make signoff`` builds fro
 Hand-off views
 --------------
 
-``make base18-views`` builds every view from the routed base of release 1.8 into
+``make base18-views`` builds every view from the routed base of release 1.8.1 into
 ``build/base18/views``, and ``make signoff`` builds them before it checks them. Nothing in the list is committed, because each is rebuilt from the
 committed sources in one command.
 
@@ -56,10 +56,8 @@ Releases 1.2.1 and 1.6 build their views at their release commits.
 
 The views check in ``make signoff`` holds the LEF to the reserved tracks and the planned pin edges and
 layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
-setup, hold and clock-to-output at named ports of every interface. Release 1.8's base misses it at one
-port: its models give ``free_ready`` 18.96 ps more setup slack at SS and 9.71 ps more at FF than the
-block has (+305.43 ps at SS, run r38), so the chip times ``free_ready``'s setup with the block's
-figure or with the models' less those amounts (``signoff/pending``, ``views_model_output_arcs``).
+setup, hold and clock-to-output at named ports of every interface. On release 1.8.1's base the
+largest difference is 1.04 ps at SS and 0.56 ps at FF (run r40).
 
 The views check applies the block constraints' 5% cell derate to the model's cell as well, and the
 chip must derate the block's cell in the same way. Without it the SS model read ``desc_ready`` 33 ps
@@ -119,6 +117,14 @@ stand at release 1.2's places with all 946 spares free. Every mask changes, the 
 comes from release 1.8's final netlist, and the views are built anew. The shift constraints now time
 ``scan_en`` against the shift budget of both clocks.
 
+Release 1.8.1 replaces release 1.8's base in every slice. Its function, ports, pins, outline, clock
+tree, supply and spare cells are release 1.8's. On the paths from ``free_ready`` into the
+freed-pointer FIFO's count, the sum of each of the four full adders is built from two XOR gates, so
+that the timing models, whose writer leaves out the full adder's arc from its carry to its sum, give
+``free_ready`` the block's own setup slack (plan, "Release 1.8.1"). Eight cells are added and one is
+removed beside the FIFO, no other cell moves, and 18 nets are routed again, so the views differ there
+and in the netlist. ``free_ready``'s setup slack at SS rises by 30.8 ps on the model constraints.
+
 Clock
 -----
 
@@ -127,7 +133,7 @@ clock pin to every register and SRAM clock pin of the block, with the extracted 
 derate of the functional constraints (``make check-insertion``). Port budgets count from the mean
 arrival at the block's registers, as sign-off computes it without the derate.
 
-.. list-table:: Insertion delay of ``core_clk`` (ps), release 1.8, run r38
+.. list-table:: Insertion delay of ``core_clk`` (ps), release 1.8.1, run r40
    :header-rows: 1
 
    * - corner
@@ -152,7 +158,7 @@ at TT (71.1 ps) and 59.1 to 69.9 ps at FF (57.3 ps). Every insertion delay is be
 a slice balances with its neighbours and with the egress queue manager.
 
 The worst hold slack of the block alone is +10.3 ps at FF in the functional mode and +9.3 ps in the
-shift mode, where ``scan_en`` is timed (run r38). Flat chip-level timing of a block has read 4 to 6 ps
+shift mode, where ``scan_en`` is timed (run r40). Flat chip-level timing of a block has read 4 to 6 ps
 worse than the block alone, so the block keeps at least 6 ps of hold slack at FF. The flow repairs
 hold to a margin of 5 ps on estimated wires and 8 ps on the extracted layout.
 

@@ -1400,3 +1400,23 @@ Layout. The base's flow, outline, macro places, pins, power grid and spare group
 and its final DEF is the start of release 1.8's frozen check (ports, pins, pin order and outline).
 A mend in metal on release 1.6 would take 16 count registers and their adders from the spares beside
 the emitter (R60). The derivative's footprints keep their flows and figures.
+
+Release 1.8.1: the base's timing models at ``free_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's full adder has a timing arc from its carry output ``CON`` to its sum output ``SN``, which the
+block's timers follow and the timing model writer leaves out. A port whose worst path takes that arc
+therefore gets a model with more slack than the block has. On release 1.8's base this is
+``free_ready``, whose paths into the freed-pointer FIFO's count pass four adders: its setup read 19 ps
+optimistic at SS and 10 ps at FF, against the views check's 5 ps.
+
+An arcs stage after the ECO times every port at the slow corner with and without that arc. For each
+port that moves by more than 1 ps, the sum of every full adder in its combinational cone, up to the
+registers and macros, is rebuilt from an XOR and an XNOR gate of the adder's threshold voltage, and
+the adder stays only where its carry drives a load. Function is unchanged, so the RTL is release
+1.8's, and the sign-off's equivalence check covers the final netlist. On the base the stage rebuilds
+the four adders of the FIFO's count (8 cells added, 1 removed, 18 nets routed again), and
+``free_ready``'s setup at SS rises from +305.4 ps to +336.2 ps on the model constraints. The other
+ports of the base at SS and FF, and every port of the derivative's two footprints at SS, move by less
+than 0.3 ps without the arc, so the stage changes nothing else, and the derivative's flows do not run
+it.

@@ -380,9 +380,20 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - 21, 67 and 140 in the first global-routing report
      - 0
      - 8,717 (base), 9,597 (derivative)
+   * - r40
+     - release 1.8.1: the sums of the four full adders on ``free_ready``'s paths rebuilt from XOR
+       gates on the routed base, so that its timing models follow the block
+     - arcs stage, final, views and the base's sign-off with ``--record``: SIGNOFF PASS, views check
+       passed
+     - +51.0 (base)
+     - 0
+     - +9.3 (base, shift mode)
+     - none (18 nets routed again)
+     - 0
+     - 8,718 (base)
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
 r25, r29, r32, r35 and r38 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
-by hand. The rows of ``perham_repl_eco1`` and ``perham_repl_eco2`` are r35's, since release 1.8 no longer signs
+by hand; the base's rows are r40's (``make base-signoff SIGNOFF_ARGS=--record``). The rows of ``perham_repl_eco1`` and ``perham_repl_eco2`` are r35's, since release 1.8 no longer signs
 them off. The figures of the rows r19 to r25 are the derivative's; r24 and r25 give the 1.0 GHz slack
 first.
