@@ -391,6 +391,16 @@ Paths through the macros rest on their typical-only timing view and are estimate
      - none (18 nets routed again)
      - 0
      - 8,718 (base)
+   * - r41
+     - release 1.8.1, clean checkout of ``b1da0fa``
+     - whole sign-off of five configurations with ``--release``: SIGNOFF PASS for all five, every own
+       check passed, ``make signoff`` exit 0
+     - +51.0 (base), +25.9 at 1.0 GHz and +145.7 at 893 MHz (derivative)
+     - 0
+     - +9.3 (base, shift mode)
+     - 21, 67 and 140 in the first global-routing report
+     - 0
+     - 8,718 (base), 9,597 (derivative)
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option in runs r17, r20, r22,
 r25, r29, r32, r35 and r38 (``make signoff SIGNOFF_ARGS=--record``), with rows for every configuration, and is not edited
