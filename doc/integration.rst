@@ -57,7 +57,16 @@ Releases 1.2.1 and 1.6 build their views at their release commits.
 The views check in ``make signoff`` holds the LEF to the reserved tracks and the planned pin edges and
 layers, and each Liberty model to the routed block's own timing at the same corner, within 5 ps for
 setup, hold and clock-to-output at named ports of every interface. On release 1.8.1's base the
-largest difference is 1.04 ps at SS and 0.56 ps at FF (run r40).
+largest difference is 1.04 ps at SS and 0.56 ps at FF (run r40), and the same at every data and APB
+port.
+
+The reset pins are the exception. The functional constraints bound each raw reset to its
+synchronizers by one core period from the pin, without clock latency, and a Liberty model can hold
+that only as a recovery arc against the clock pin, into which the writer folds the clock's insertion
+delay to the synchronizer. The models therefore give ``core_rst_n`` and ``apb_rst_n`` 67.5 to 69.0 ps
+more setup slack at SS and 45.4 to 46.7 ps more at FF than the block's bound (42 to 68 ps on the
+derivative's two footprints, run r40), against about 1.0 ns of slack. The chip takes the reset pins'
+bound from the functional constraints.
 
 The views check applies the block constraints' 5% cell derate to the model's cell as well, and the
 chip must derate the block's cell in the same way. Without it the SS model read ``desc_ready`` 33 ps

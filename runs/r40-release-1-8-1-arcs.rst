@@ -135,6 +135,34 @@ shift through 8 chains, unknown outputs, spares (86 groups, 18.79 um) and the fl
      - 27 of 30; 100% and 99.767%
      - the same
 
+Every port
+----------
+
+The views check compares named ports of each data and APB interface. The same check was run once
+more with every signal port named (``--ports`` with the abstract's 372 signal pins, the sign-off's
+parasitics), on the base after this run and on the derivative's two footprints as built in r38. It is
+not part of ``make signoff``. Largest difference by interface, base::
+
+    VIEWS model SS largest difference by interface (ps, limit 5): apb 67.50, copy 0.84, core 68.95, credit 0.18, dec 1.04, desc 0.78, free 1.01
+    VIEWS model FF largest difference by interface (ps, limit 5): apb 45.37, copy 0.56, core 46.72, credit 0.07, dec 0.56, desc 0.50, free 0.53
+
+Every data and APB port is within the limit. The two reset pins are not::
+
+    VIEWS model SS apb_rst_n setup block 1121.54 model 1189.04 difference +67.50 ps FAIL
+    VIEWS model SS core_rst_n setup block 1124.32 model 1193.27 difference +68.95 ps FAIL
+    VIEWS model FF apb_rst_n setup block 1118.08 model 1163.45 difference +45.37 ps FAIL
+    VIEWS model FF core_rst_n setup block 1119.56 model 1166.28 difference +46.72 ps FAIL
+
+The derivative gives 64.67 and 64.80 ps at SS and 41.91 and 42.01 ps at FF, its second footprint
+68.15 and 67.49 ps and 46.63 and 43.74 ps. The block bounds each raw reset by one core period from the
+pin to its synchronizers without clock latency (``set_max_delay -ignore_clock_latency``). The worst
+path of ``core_rst_n`` ends at the APB side's synchronizer, whose clock arrives 68.9 ps after the pin
+at SS in that check, and the model's arc is more generous by 68.95 ps: the writer folds the insertion
+delay into a recovery arc against the clock pin, which the latency-free bound then cannot take out.
+The scan ports are not compared, because the models are written with ``scan_en`` at 0 and the shift
+mode has no model. This stays listed (``views_model_reset_ports``), and the integration notes tell
+the chip to take the reset pins' bound from the functional constraints.
+
 The layout digests were written again with the base's new final DEF (``make layout-digests``, release
 1.8.1), and ``runs/signoff.csv``'s base rows are this run's. Not run here: the derivative's and the
 second footprint's sign-offs, which release run r41 repeats on a clean checkout with the base's.
